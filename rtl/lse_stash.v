@@ -1,0 +1,86 @@
+module lse_stash (
+    input              clk,
+    input              rst_n,
+    input              look_kind,
+    input       [29:0] look_tag,
+    input       [31:0] look_stamp,
+    input       [31:0] look_limit,
+    input              look_wrapped,
+    input        [6:0] look_index0,
+    input        [6:0] look_index1,
+    output reg   [7:0] hit_match,
+    output reg   [7:0] hit_expired,
+    output reg   [7:0] in_bucket0,
+    output reg   [7:0] in_bucket1,
+    input        [7:0] clear,
+    input              insert,
+    input       [62:0] insert_entry,
+    input        [6:0] insert_index0,
+    input        [6:0] insert_index1,
+    output reg   [7:0] valid,
+    output     [503:0] entries,
+    output       [3:0] count,
+    output             full
+);
+
+    reg [62:0] entry  [0:7];
+    reg [6:0]  index0 [0:7];
+    reg [6:0]  index1 [0:7];
+
+    // first free entry
+    wire [7:0] free  = ~valid;
+    wire [7:0] place = free & (~free + 8'd1);
+
+    wire [7:0] match;
+    wire [7:0] expired;
+
+    genvar j;
+    generate
+        for (j = 0; j < 8; j = j + 1) begin : g_entry
+            always @(posedge clk) begin
+                if (insert & place[j]) begin
+                    entry[j] <= insert_entry;
+                    index0[j] <= insert_index0;
+                    index1[j] <= insert_index1;
+                end
+            end
+
+            lse_match u_match (
+                .entry  ({valid[j], entry[j]}),
+                .kind   (look_kind),
+                .tag    (look_tag),
+                .stamp  (look_stamp),
+                .limit  (look_limit),
+                .wrapped(look_wrapped),
+                .match  (match[j]),
+                .expired(expired[j])
+            );
+
+            assign entries[63*j +: 63] = entry[j];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            valid <= 8'd0;
+        else
+            valid <= (valid & ~clear) | ({8{insert}} & place);
+    end
+
+    // lookup results, one stage behind the lookup
+    integer n;
+
+    always @(posedge clk) begin
+        hit_match <= match;
+        hit_expired <= expired;
+        for (n = 0; n < 8; n = n + 1) begin
+            in_bucket0[n] <= valid[n] & (index0[n] == look_index0);
+            in_bucket1[n] <= valid[n] & (index1[n] == look_index1);
+        end
+    end
+
+    assign count = {3'd0, valid[0]} + {3'd0, valid[1]} + {3'd0, valid[2]} + {3'd0, valid[3]}
+                 + {3'd0, valid[4]} + {3'd0, valid[5]} + {3'd0, valid[6]} + {3'd0, valid[7]};
+    assign full  = &valid;
+
+endmodule
