@@ -1,0 +1,88 @@
+module lse_top_regs (
+    input          clk,
+    input          rst_n,
+    input          wr_valid,
+    input  [7:0]   wr_addr,
+    input  [31:0]  wr_data,
+    output [511:0] regs,
+    output [31:0]  cfg_epoch_len,
+    output [31:0]  cfg_timeout,
+    output [31:0]  cfg_scrub_interval,
+    output         bist_start,
+    input          bist_running,
+    input          bist_done,
+    input          bist_pass,
+    input  [7:0]   bist_table_fail,
+    input  [31:0]  bist_bank_fail,
+    input  [31:0]  epoch_number,
+    input  [219:0] snapshot,
+    input          port_ready,
+    input          drain_busy,
+    input          bist_active,
+    input  [3:0]   stash_count
+);
+
+    localparam [31:0] ID_VALUE = 32'h4C53_0001;
+
+    reg [31:0] epoch_len;
+    reg [31:0] timeout;
+    reg [31:0] scrub_interval;
+    reg        start_pulse;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            epoch_len      <= 32'h0010_0000;
+            timeout        <= 32'h4000_0000;
+            scrub_interval <= 32'h0010_0000;
+            start_pulse    <= 1'b0;
+        end else begin
+            start_pulse <= wr_valid && (wr_addr == 8'h04) && wr_data[0];
+            if (wr_valid && wr_addr == 8'h01)
+                epoch_len <= wr_data;
+            if (wr_valid && wr_addr == 8'h02)
+                timeout <= wr_data;
+            if (wr_valid && wr_addr == 8'h03)
+                scrub_interval <= wr_data;
+        end
+    end
+
+    // limits, registered so that the compares stay off the consumers' paths
+    reg [31:0] epoch_len_limited;
+    reg [31:0] timeout_limited;
+    reg [31:0] scrub_limited;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            epoch_len_limited <= 32'h0010_0000;
+            timeout_limited   <= 32'h4000_0000;
+            scrub_limited     <= 32'h0010_0000;
+        end else begin
+            epoch_len_limited <= (epoch_len < 32'd2048) ? 32'd2048 : epoch_len;
+            timeout_limited   <= (timeout > 32'h8000_0000) ? 32'h8000_0000 : timeout;
+            scrub_limited     <= (scrub_interval < 32'd16) ? 32'd16 : scrub_interval;
+        end
+    end
+
+    assign cfg_epoch_len      = epoch_len_limited;
+    assign cfg_timeout        = timeout_limited;
+    assign cfg_scrub_interval = scrub_limited;
+    assign bist_start         = start_pulse;
+
+    // read view, addresses 0xf down to 0x0
+    wire [31:0] bist_status = {29'd0, bist_pass, bist_done, bist_running};
+    wire [31:0] table_stats = {4'd0, snapshot[219:216], snapshot[215:208], snapshot[207:192]};
+    wire [31:0] status      = {25'd0, stash_count, bist_active, drain_busy, port_ready};
+
+    assign regs = {status,
+                   table_stats,
+                   snapshot[191:0],
+                   epoch_number,
+                   bist_bank_fail,
+                   {24'd0, bist_table_fail},
+                   bist_status,
+                   scrub_interval,
+                   timeout,
+                   epoch_len,
+                   ID_VALUE};
+
+endmodule
