@@ -199,26 +199,34 @@ module lse_ring_node #(
     localparam [1:0] CORE_ACK    = 2'd3;
 
     reg [1:0]              core_state;
+    reg [1:0]              settle_count;
     reg                    write_pulse;
     reg [7:0]              write_address;
     reg [31:0]             write_data;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            core_state  <= CORE_IDLE;
-            write_pulse <= 1'b0;
-            acknowledge <= 1'b0;
+            core_state   <= CORE_IDLE;
+            settle_count <= 2'd0;
+            write_pulse  <= 1'b0;
+            acknowledge  <= 1'b0;
         end else begin
             write_pulse <= 1'b0;
             case (core_state)
                 CORE_IDLE: begin
                     if (req_sync) begin
-                        write_pulse <= carry_write;
-                        core_state  <= CORE_APPLY;
+                        write_pulse  <= carry_write;
+                        settle_count <= 2'd0;
+                        core_state   <= CORE_APPLY;
                     end
                 end
+
+                // a bist start reaches the status bits three edges after the write, so the
+                // copy waits four cycles to show the effect of every register written
                 CORE_APPLY: begin
-                    core_state <= CORE_SAMPLE;
+                    settle_count <= settle_count + 1'b1;
+                    if (settle_count == 2'd3)
+                        core_state <= CORE_SAMPLE;
                 end
                 CORE_SAMPLE: begin
                     acknowledge <= 1'b1;

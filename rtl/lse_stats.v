@@ -60,6 +60,14 @@ module lse_stats (
             overruns <= overruns + 1'b1;
     end
 
+    // the stash changes at the end of stage C, two cycles ahead of st_marker, so the count one cycle
+    // back is the last one that excludes the operation behind the marker
+    reg [3:0] stash_before;
+
+    always @(posedge clk) begin
+        stash_before <= stash_count;
+    end
+
     // header snapshot
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -70,7 +78,7 @@ module lse_stats (
             snapshot_load <= st_marker;
             if (st_marker) begin
                 ending_epoch <= ending_epoch + 1'b1;
-                snapshot     <= {1'b0, 3'd0, stash_count, overruns, displacements,
+                snapshot     <= {1'b0, 3'd0, stash_before, overruns, displacements,
                                  reclaims, unmatched, drops, duplicates, samples, events, ending_epoch};
             end
         end
