@@ -242,10 +242,15 @@ module lse_export (
         .gclk   (out_clk)
     );
 
+    // The register loads only through its clock gate, so its input mux selects without
+    // exp_tready, which would otherwise fan out to every data bit late in the cycle.
+    wire choose_abort  = abort_pending;
+    wire choose_header = !abort_pending && !bist_active && header_pending;
+
     always @(posedge out_clk) begin
-        if (send_abort)
+        if (choose_abort)
             out_data <= {1'b1, 223'd0, drain_epoch};
-        else if (send_header)
+        else if (choose_header)
             out_data <= header;
         else
             out_data <= winner_beat;
@@ -256,8 +261,8 @@ module lse_export (
         if (!core_rst_n) begin
             out_last <= 1'b0;
             out_user <= 11'd0;
-        end else if (send_abort || send_header) begin
-            out_last <= send_abort;
+        end else if (choose_abort || choose_header) begin
+            out_last <= choose_abort;
             out_user <= {1'b1, 2'd0, 8'd0};
         end else begin
             out_last <= last_beat;

@@ -348,6 +348,8 @@ module lse_pipe (
     reg         [63:0] r_word [0:7];
 
     integer n;
+    integer slot;
+    integer lane;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -379,8 +381,8 @@ module lse_pipe (
     wire  [7:0] slot_expired;
 
     always @(*) begin
-        for (n = 0; n < 8; n = n + 1)
-            slot_word[n] = r_hits[n] ? wr_word : r_word[n];
+        for (slot = 0; slot < 8; slot = slot + 1)
+            slot_word[slot] = r_hits[slot] ? wr_word : r_word[slot];
     end
 
     genvar m;
@@ -443,9 +445,9 @@ module lse_pipe (
         c_victim <= slot_word[{r_way, pointer}][62:0];
         c_cand_match <= cand_match;
         c_cand_expired <= cand_expired;
-        for (n = 0; n < 8; n = n + 1) begin
-            c_slot_valid[n] <= slot_word[n][63];
-            c_slot_stamp[32*n +: 32] <= slot_word[n][31:0];
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            c_slot_valid[lane] <= slot_word[lane][63];
+            c_slot_stamp[32*lane +: 32] <= slot_word[lane][31:0];
         end
     end
 

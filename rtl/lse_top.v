@@ -61,6 +61,14 @@ module lse_top (
         datapath_rst_n <= core_rst_n && !bist_restart;
     end
 
+    // The control units take the core reset one flop later, so that the synchronizer's
+    // output drives only the reset flops and the port masks, which sit at three edges of the die.
+    reg control_rst_n;
+
+    always @(posedge clk) begin
+        control_rst_n <= core_rst_n;
+    end
+
     // control registers and ring node 0
     wire         ring_wr_valid;
     wire [7:0]   ring_wr_addr;
@@ -75,7 +83,7 @@ module lse_top (
         .ring_clk  (ring_clk),
         .ring_rst_n(ring_rst_sync_n),
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (control_rst_n),
         .node_id   (3'd0),
         .in_valid  (ring_in_valid),
         .in_data   (ring_in_data),
@@ -105,7 +113,7 @@ module lse_top (
 
     lse_top_regs u_regs (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (control_rst_n),
         .wr_valid          (ring_wr_valid),
         .wr_addr           (ring_wr_addr),
         .wr_data           (ring_wr_data),
@@ -222,7 +230,7 @@ module lse_top (
 
     lse_export u_export (
         .clk        (clk),
-        .core_rst_n (core_rst_n),
+        .core_rst_n (control_rst_n),
         .rst_n      (datapath_rst_n),
         .scan_en    (scan_en),
         .bist_active(bist_active),
@@ -247,7 +255,7 @@ module lse_top (
     wire [31:0] slice_fail_pin;
 
     always @(posedge clk) begin
-        if (!core_rst_n)
+        if (!control_rst_n)
             slice_done <= 4'd0;
         else
             slice_done <= slice_done_pin;
@@ -259,7 +267,7 @@ module lse_top (
 
     lse_bist_seq u_bist (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (control_rst_n),
         .start            (bist_start),
         .pipe_idle        (pipe_idle),
         .table_done       (table_done),
