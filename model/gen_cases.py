@@ -1,0 +1,493 @@
+#!/usr/bin/env python3
+"""Write the testbench's vector files into tests/cases/ (python3 model/gen_cases.py)."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import lse_model as model  # noqa: E402
+from lse_model import Engine, Event, hash_key  # noqa: E402
+
+QUEUE_DEPTH = 12
+SLICE_SHIFT_ADDRESS = 1
+EPOCH_LEN_ADDRESS, TIMEOUT_ADDRESS, SCRUB_ADDRESS = 1, 2, 3
+
+# phase codes, read by the testbench
+PHASE_ALIGN, PHASE_BURST_BEGIN, PHASE_BURST_END = 1, 2, 3
+PHASE_RATE_BEGIN, PHASE_RATE_END, PHASE_STASH = 10, 11, 12
+PHASE_BANK_BEGIN, PHASE_BANK_END = 20, 21
+PHASE_COALESCE_BEGIN, PHASE_COALESCE_END = 22, 23
+PHASE_SINK = 40
+
+
+class Flow:
+    __slots__ = ("client_ip", "server_ip", "client_port", "server_port", "protocol", "kind", "service",
+                 "opened_at")
+
+    def __init__(self, client_ip, server_ip, client_port, server_port, kind, service):
+        self.client_ip = client_ip
+        self.server_ip = server_ip
+        self.client_port = client_port
+        self.server_port = server_port
+        self.protocol = 6
+        self.kind = kind
+        self.service = service
+        self.opened_at = None
+
+    def event(self, opening, timestamp):
+        type_ = 2 * self.kind + (0 if opening else 1)
+        if opening:
+            return Event(self.client_ip, self.server_ip, self.client_port, self.server_port, self.protocol,
+                         timestamp, type_, self.service)
+        return Event(self.server_ip, self.client_ip, self.server_port, self.client_port, self.protocol,
+                     timestamp, type_, self.service)
+
+    def identity(self):
+        return hash_key(self.event(True, 0).key())
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.engine = Engine()
+        self.records = []
+        self.timestamp = 0x0000_0100_0000
+        self.identities = set()
+        self.owners = {}
+        self.scrub_interval = model.SCRUB_DEFAULT
+        self.watch_scrubber = False
+        self.events = 0
+
+    # records
+    def segment(self):
+        self.engine.reset()
+        self.scrub_interval = model.SCRUB_DEFAULT
+        self.records.append(model.RECORD_SEGMENT << 188 | (len(self.records) & 0xFF))
+
+    def config(self, node, address, value):
+        if node == 0 and address == TIMEOUT_ADDRESS:
+            self.engine.set_timeout(value)
+        if node == 0 and address == SCRUB_ADDRESS:
+            self.scrub_interval = max(value, model.SCRUB_MIN)
+        if node in (1, 2, 3, 4) and address == SLICE_SHIFT_ADDRESS:
+            self.engine.set_shift(node - 1, value)
+        self.records.append(model.RECORD_CONFIG << 188 | (value & model.MASK32) << 16 | address << 8 | node)
+
+    def phase(self, code, argument=0):
+        self.records.append(model.RECORD_PHASE << 188 | (argument & model.MASK32) << 8 | code)
+
+    def gap(self, cycles, scrub=False):
+        reclaims = 0
+        early = late = 0
+        if scrub:
+            now = self.engine.now
+            sweep = 128 * self.scrub_interval
+            early = (now + (cycles - sweep - 300) * 8 // 9) & model.MASK32
+            late = (now + (cycles + 400) * 8 // 9 + 1) & model.MASK32
+            reclaims = self.engine.scrub(early, late)
+        self.records.append(model.RECORD_GAP << 188 | late << 96 | early << 64 | self.engine.stash_count() << 48
+                            | reclaims << 32 | cycles)
+        return reclaims
+
+    # flows
+    def new_flow(self, service=None, kind=None):
+        while True:
+            flow = Flow(0x0A000000 | self.rng.getrandbits(24), 0xC0A80000 | self.rng.getrandbits(16),
+                        self.rng.randrange(1024, 65536), self.rng.choice((80, 443, 8080, 3306, 6379)),
+                        self.rng.randrange(2) if kind is None else kind,
+                        self.rng.randrange(64) if service is None else service)
+            index0, tag, _ = flow.identity()
+            # tags stay unique in a file, so that a stash compare with or without the row gives one answer
+            if (tag, flow.kind) not in self.identities:
+                self.identities.add((tag, flow.kind))
+                self.owners[(flow.kind, tag, index0)] = flow
+                return flow
+
+    def send(self, flow, opening, timestamp=None, step=None):
+        if timestamp is None:
+            self.timestamp += self.rng.randrange(1, 4) if step is None else step
+        else:
+            if timestamp < self.timestamp:
+                raise ValueError(f"{self.name}: timestamps must not fall")
+            self.timestamp = timestamp
+        event = flow.event(opening, self.timestamp)
+        result = self.engine.process(event)
+        if self.watch_scrubber and self.engine.scrub_exposure((self.timestamp + 4096) & model.MASK32):
+            raise ValueError(f"{self.name}: an entry could be scrubbed while traffic runs")
+        if opening and result.outcome in (model.INSERT,):
+            flow.opened_at = self.timestamp
+        self.records.append(model.event_record(event, result))
+        self.events += 1
+        return result
+
+    def flow_of(self, entry):
+        return self.owners[(entry.kind, entry.tag, entry.index0)]
+
+    def end(self):
+        self.records.append(model.RECORD_END << 188)
+
+    def write(self, folder):
+        path = os.path.join(folder, f"{self.name}.hex")
+        with open(path, "w") as stream:
+            stream.write("// generated by python3 model/gen_cases.py, do not edit\n")
+            for word in self.records:
+                stream.write(f"{word:048x}\n")
+        return path, len(self.records)
+
+
+def random_traffic(case, events, live_target, duplicate=0.04, unmatched=0.04, back_to_back=0.05,
+                   jump=0.01, services=None, live=None):
+    live = [] if live is None else live
+    closed = []
+    for _ in range(events):
+        draw = case.rng.random()
+        service = None if services is None else case.rng.choice(services)
+        if draw < back_to_back:
+            flow = case.new_flow(service)
+            pattern = case.rng.randrange(3)
+            if pattern == 0:
+                case.send(flow, True)
+                case.send(flow, False)
+            elif pattern == 1:
+                case.send(flow, True)
+                case.send(flow, True)
+                case.send(flow, False)
+                case.send(flow, False)
+            else:
+                case.send(flow, True)
+                case.send(flow, False, step=1)
+                case.send(flow, True, step=1)
+                case.send(flow, False)
+            closed.append(flow)
+            continue
+        draw = case.rng.random()
+        if draw < jump:
+            case.timestamp += case.rng.randrange(1, 1 << case.rng.choice((12, 16, 20)))
+        draw = case.rng.random()
+        if draw < duplicate and live:
+            case.send(case.rng.choice(live), True)
+        elif draw < duplicate + unmatched:
+            flow = case.rng.choice(closed) if closed and case.rng.random() < 0.7 else case.new_flow(service)
+            case.send(flow, False)
+        elif live and (len(live) >= live_target or case.rng.random() < 0.45):
+            flow = live.pop(case.rng.randrange(len(live)))
+            case.send(flow, False)
+            closed.append(flow)
+        else:
+            flow = case.new_flow(service)
+            if case.send(flow, True).outcome == model.INSERT:
+                live.append(flow)
+        if len(closed) > 400:
+            closed = closed[-200:]
+    return live
+
+
+def drain_flows(case, flows):
+    for flow in flows:
+        case.send(flow, False)
+
+
+def workload(folder):
+    case = Case("workload", 11)
+    case.segment()
+    case.config(0, EPOCH_LEN_ADDRESS, 2048)
+    flows = []
+    while len(flows) < 700:
+        flow = case.new_flow()
+        if case.engine.classify(flow.event(True, case.timestamp + 1)) == model.INSERT:
+            case.send(flow, True, step=1)
+            flows.append(flow)
+        if len(flows) == 1:
+            # the stream is timed against the next epoch boundary, so the closes overlap its drain
+            case.records.insert(len(case.records) - 1, model.RECORD_PHASE << 188 | (2048 - 700 + 200) << 8
+                                | PHASE_ALIGN)
+    case.rng.shuffle(flows)
+    case.phase(PHASE_BURST_BEGIN)
+    case.timestamp += 710
+    for flow in flows:
+        result = case.send(flow, False, step=1)
+        assert result.outcome == model.SAMPLE
+    case.phase(PHASE_BURST_END)
+    case.end()
+    return case
+
+
+def random_case(folder, seed):
+    case = Case(f"random_{seed}", 100 + seed)
+    case.segment()
+    if seed == 1:
+        case.config(0, EPOCH_LEN_ADDRESS, 4096)
+        case.config(0, SCRUB_ADDRESS, 16)
+        live = random_traffic(case, 3600, 600)
+    else:
+        case.config(0, EPOCH_LEN_ADDRESS, 2048)
+        case.config(0, SCRUB_ADDRESS, 40)
+        for node, shift in zip((1, 2, 3, 4), (0x0000, 0x0703, 0x0205, 0x1F0A)):
+            case.config(node, SLICE_SHIFT_ADDRESS, shift)
+        live = []
+        while len(live) < 900:
+            flow = case.new_flow()
+            if case.send(flow, True).outcome == model.INSERT:
+                live.append(flow)
+        live = random_traffic(case, 2600, 950, jump=0.02, live=live)
+    drain_flows(case, live[: len(live) // 2])
+    case.end()
+    return case
+
+
+def table_case(folder):
+    case = Case("table", 21)
+    case.segment()
+    case.config(0, EPOCH_LEN_ADDRESS, 4096)
+    flows = []
+
+    # fill until the stash is full
+    while case.engine.stash_count() < model.STASH_SIZE:
+        flow = case.new_flow()
+        if case.send(flow, True).outcome == model.INSERT:
+            flows.append(flow)
+        if case.rng.random() < 0.02 and flows:
+            case.send(case.rng.choice(flows), True)
+    case.phase(PHASE_STASH, case.engine.stash_count())
+
+    # then only keys that find a free slot, up to a full table
+    while case.engine.live_entries() < model.WAYS * model.ROWS * model.SLOTS + model.STASH_SIZE:
+        flow = case.new_flow()
+        if case.engine.classify(flow.event(True, case.timestamp + 1)) == model.INSERT:
+            case.send(flow, True, step=1)
+            flows.append(flow)
+        else:
+            case.identities.discard((flow.identity()[1], flow.kind))
+
+    # a full table drops at the full event rate
+    case.phase(PHASE_RATE_BEGIN, 1)
+    for _ in range(400):
+        if case.rng.random() < 0.1:
+            result = case.send(case.rng.choice(flows), True, step=1)
+            assert result.outcome == model.DUPLICATE
+        else:
+            result = case.send(case.new_flow(), True, step=1)
+            assert result.outcome == model.DROP
+    case.phase(PHASE_RATE_END, 1)
+    case.phase(PHASE_STASH, case.engine.stash_count())
+
+    # closes that free a slot of a stashed entry's bucket move it back
+    moved = 0
+    for index in range(model.STASH_SIZE):
+        entry = case.engine.stash[index]
+        if entry is None or moved >= 4:
+            continue
+        way = case.rng.randrange(2)
+        row = entry.index_in(way)
+        victim = case.flow_of(case.engine.table[way][row][case.rng.randrange(4)])
+        before = case.engine.stash_count()
+        assert case.send(victim, False).outcome == model.SAMPLE
+        assert case.engine.stash_count() == before - 1
+        flows.remove(victim)
+        moved += 1
+    case.phase(PHASE_STASH, case.engine.stash_count())
+
+    # with room in the stash, full buckets start chains of four steps
+    for _ in range(4):
+        flow = case.new_flow()
+        result = case.send(flow, True)
+        assert result.outcome == model.INSERT and result.displacements == model.MAX_STEPS
+        flows.append(flow)
+    case.phase(PHASE_STASH, case.engine.stash_count())
+
+    # close what sits in the stash, then everything
+    for entry in list(case.engine.stash):
+        if entry is not None:
+            flow = case.flow_of(entry)
+            assert case.send(flow, False).outcome == model.SAMPLE
+            flows.remove(flow)
+    case.rng.shuffle(flows)
+    for flow in flows:
+        case.send(flow, False)
+    case.phase(PHASE_STASH, case.engine.stash_count())
+    case.end()
+    return case
+
+
+def expiry_case(folder):
+    case = Case("expiry", 31)
+    case.segment()
+    case.watch_scrubber = True
+    case.config(0, EPOCH_LEN_ADDRESS, 4096)
+    case.config(0, SCRUB_ADDRESS, 16)
+    timeout = 100_000
+
+    # a timeout above 2^31 acts as 2^31
+    case.config(0, TIMEOUT_ADDRESS, 0xFFFF_FFFF)
+    start = 0x0001_0000_1000
+    first, second = case.new_flow(), case.new_flow()
+    case.send(first, True, start)
+    case.send(second, True, start + 10)
+    for _ in range(10):
+        flow = case.new_flow()
+        case.send(flow, True)
+        case.send(flow, False)
+    assert case.send(first, False, start + (1 << 31) - 5000).outcome == model.SAMPLE
+    assert case.send(second, False, start + (1 << 31) + 5000).outcome == model.UNMATCHED
+    assert case.send(second, True, start + (1 << 31) + 5100).outcome == model.INSERT
+    assert case.send(second, False, start + (1 << 31) + 5200).outcome == model.SAMPLE
+    case.config(0, TIMEOUT_ADDRESS, timeout)
+    case.gap(3000, scrub=True)
+
+    # flows just below the wrap of the 32-bit timestamp, some with their close lost
+    opened = 0x0001_FFFF_0000
+    case.timestamp = opened
+    lost = [case.new_flow() for _ in range(40)]
+    normal = [case.new_flow() for _ in range(30)]
+    for flow in lost + normal:
+        case.send(flow, True, step=5)
+    for flow in normal:
+        case.send(flow, False, step=case.rng.randrange(1, 40))
+
+    # older than the timeout by their own timestamps, yet short of the scrubber's margin
+    case.timestamp = opened + timeout + 1000
+    for flow in lost[:5]:
+        assert case.send(flow, False).outcome == model.UNMATCHED
+    for flow in lost[5:10]:
+        assert case.send(flow, True).outcome == model.INSERT
+    for flow in lost[5:10]:
+        assert case.send(flow, False).outcome == model.SAMPLE
+    for _ in range(5):
+        flow = case.new_flow()
+        case.send(flow, True)
+        case.send(flow, False)
+
+    # the scrubber needs the clock-advanced time during the quiet period to reach them
+    clock = case.new_flow()
+    case.watch_scrubber = False
+    case.send(clock, False, opened + timeout + (1 << 20) - 400)
+    reclaimed = case.gap(4000, scrub=True)
+    assert reclaimed >= 30, reclaimed
+    case.watch_scrubber = True
+
+    # 2^32 ns later the stored timestamps look young again, but the entries are gone
+    case.timestamp = opened + (1 << 32) + 500
+    for flow in lost[10:30]:
+        assert case.send(flow, True).outcome == model.INSERT
+    for flow in lost[10:30]:
+        assert case.send(flow, False, step=15).outcome == model.SAMPLE
+    for flow in lost[30:]:
+        assert case.send(flow, False).outcome == model.UNMATCHED
+    case.end()
+    return case
+
+
+def latency_for_bucket(bucket):
+    if bucket < 4:
+        return bucket
+    power = bucket // 4 + 1
+    return 1 << power | (bucket & 3) << (power - 2)
+
+
+def banks_case(folder):
+    case = Case("banks", 41)
+    case.segment()
+    case.config(0, EPOCH_LEN_ADDRESS, 12288)
+    bank = 3
+    rows = [(service, 8 * high + (bank ^ (service & 7))) for high in range(3, 8) for service in range(16)]
+    case.rng.shuffle(rows)
+
+    def burst(pairs, begin, end, argument):
+        flows = [case.new_flow(service, 0) for service, _ in pairs]
+        base = case.timestamp + (1 << 17)
+        closes = [base + 200 + index for index in range(len(flows))]
+        opens = sorted(((closes[index] - latency_for_bucket(bucket), index)
+                        for index, (_, bucket) in enumerate(pairs)))
+        for stamp, index in opens:
+            case.send(flows[index], True, stamp)
+        case.phase(begin, argument)
+        for index, flow in enumerate(flows):
+            result = case.send(flow, False, closes[index])
+            assert result.outcome == model.SAMPLE and result.bucket == pairs[index][1]
+            assert model.bank_of(flow.service, result.bucket) == bank
+        case.phase(end, argument)
+
+    # distinct rows of one bank
+    for length in list(range(2 * QUEUE_DEPTH - 4, 2 * QUEUE_DEPTH + 5)) + [6 * QUEUE_DEPTH]:
+        burst(rows[:length], PHASE_BANK_BEGIN, PHASE_BANK_END, length)
+        case.rng.shuffle(rows)
+
+    # one row, and two rows in turn, coalesce in the queue
+    burst([rows[0]] * 64, PHASE_COALESCE_BEGIN, PHASE_COALESCE_END, 64)
+    burst([rows[1], rows[2]] * 32, PHASE_COALESCE_BEGIN, PHASE_COALESCE_END, 64)
+
+    # one latency for every service, then for every service of one slice
+    for services, code in ((list(range(64)), 2), (list(range(16, 32)), 3)):
+        flows = [case.new_flow(services[index % len(services)], index % 2) for index in range(512)]
+        for flow in flows:
+            case.send(flow, True, step=1)
+        case.timestamp += 1000
+        case.phase(PHASE_RATE_BEGIN, code)
+        for flow in flows:
+            case.send(flow, False, step=1)
+        case.phase(PHASE_RATE_END, code)
+    case.end()
+    return case
+
+
+def export_case(folder):
+    case = Case("export", 51)
+    case.segment()
+    case.config(0, EPOCH_LEN_ADDRESS, 100)
+    live = []
+    for mode, events in ((0, 3600), (1, 1800), (2, 1800), (0, 600)):
+        case.phase(PHASE_SINK, mode)
+        live += random_traffic(case, events, 300)
+    case.end()
+    return case
+
+
+def segments_case(name, seed, sizes, epoch_len=2048):
+    case = Case(name, seed)
+    for size in sizes:
+        case.segment()
+        case.config(0, EPOCH_LEN_ADDRESS, epoch_len)
+        case.config(0, TIMEOUT_ADDRESS, 0x2000_0000)
+        case.config(2, SLICE_SHIFT_ADDRESS, 0x0102)
+        random_traffic(case, size, 400)
+    case.end()
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "random_1": lambda folder: random_case(folder, 1),
+    "random_2": lambda folder: random_case(folder, 2),
+    "table": table_case,
+    "expiry": expiry_case,
+    "banks": banks_case,
+    "export": export_case,
+    "ring": lambda folder: segments_case("ring", 61, (1200, 1200)),
+    "resets_3": lambda folder: segments_case("resets_3", 71, (2000,) * 5 + (1200,)),
+    "crossing": lambda folder: segments_case("crossing", 81, (2600, 800)),
+    "bist": lambda folder: segments_case("bist", 91, (2400, 2400, 800)),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    total = 0
+    for name in arguments.names or CASES:
+        case = CASES[name](arguments.out)
+        path, count = case.write(arguments.out)
+        size = os.path.getsize(path)
+        total += size
+        print(f"{os.path.relpath(path)}: {count} records, {case.events} events, {size} bytes")
+    print(f"{total} bytes in all")
+
+
+if __name__ == "__main__":
+    main()
