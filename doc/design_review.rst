@@ -86,7 +86,7 @@ First review
      - high
      - The clock-gate wrapper opens while reset is asserted, and every valid,
        ready and credit output is forced low by the synchronized reset.
-     - testbench run ``resets``, from a random state, checking that no
+     - testbench runs ``resets`` and ``crossing``, from a random state, checking that no
        transfer completes during reset
    * - R8
      - A BIST started during a drain either ran its March test into queued
@@ -169,7 +169,7 @@ Second review
        One more flop per slice drives the slice's reset pins. The minimum
        lengths are 27 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles
        for ``ring_rst_n``.
-     - testbench run ``resets``, at the minimum lengths, alone and together,
+     - testbench runs ``resets`` and ``crossing``, at the minimum lengths, alone and together,
        in every cycle of a ring crossing
    * - C2
      - The scrubber measured age against the latest event's timestamp, which
@@ -202,7 +202,7 @@ Second review
        from before the write, because the copy came from a round whose
        snapshot was taken before the write took effect.
      - medium
-     - The core side samples the snapshot in the cycle after it applies a
-       write, and the node stays busy until the round that carried the write
-       completes.
+     - The core side samples the snapshot four cycles after it applies a
+       write, once a BIST start has reached the status bits, and the node
+       stays busy until the round that carried the write completes.
      - testbench run ``ring``, reading back after every write

@@ -249,7 +249,7 @@ the period outside the slice.
      - ``clk``
      - bit j set when bank j failed, valid while ``bist_done`` is high
 
-The parameter ``QUEUE_DEPTH`` (8, with 4 to 12 accepted) sets the entries of
+The parameter ``QUEUE_DEPTH`` (12, with 4 to 12 accepted) sets the entries of
 each bank queue. The top never overrides it.
 
 Sample link
@@ -522,7 +522,7 @@ resource, or states that their order is free.
      - If the first is still queued and not started, the second is coalesced
        into its entry and ``COALESCED`` increments. Otherwise the second takes
        its own entry and is serialized behind the first, and its read sees
-       the first's write, by forwarding or from the SRAM. Either way the
+       the first's write in the SRAM. Either way the
        counter grows by exactly two, saturating at 2^32-1, and ``SAMPLES``
        counts both.
    * - Updates to different rows of one bank

@@ -49,7 +49,7 @@ The names below are fixed because the sign-off limits refer to them.
    * - Test ports
      - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
    * - Sizing parameter
-     - ``QUEUE_DEPTH`` of ``lse_slice``, 8, with 4 to 12 accepted
+     - ``QUEUE_DEPTH`` of ``lse_slice``, 12, with 4 to 12 accepted
    * - Workload figures
      - ``FIGURE event_rate``, ``FIGURE sample_rate``
 
@@ -454,11 +454,12 @@ Read-modify-write
 
 A bank operation reads its row at edge E and writes it back at edge E+1. The
 first cycle is the SRAM access into the macro's output register. The second
-holds the half select, the forwarding, the saturating 32-bit add and the write
-mux, which drives the SRAM inputs directly. No read starts at an edge that
-carries a write-back, so one bank completes at most one update every two
-cycles. An operation whose row is being written back by an older one takes the
-older write data in place of the SRAM output.
+holds the half select, the saturating 32-bit add and the write mux, which
+drives the SRAM inputs directly. No read starts at an edge that carries a
+write-back, so one bank completes at most one update every two cycles. The
+next read of a bank therefore comes at least one edge after the older
+write-back, when the SRAM already holds the new word, and the bank needs no
+forwarding path from the write-back to the read data.
 
 Burst absorbed
 ~~~~~~~~~~~~~~
@@ -468,13 +469,16 @@ During a burst of one sample per cycle to distinct rows of one bank, samples
 arrive at one per cycle and leave the queue at one per two cycles, so the
 queue gains one entry every two cycles and fills after about
 2 x ``QUEUE_DEPTH`` cycles. Only then does the FIFO head stall.
-``QUEUE_DEPTH`` is 8, the planned value, which absorbs about 16 cycles. The
-requirements accept every depth from 4 to 12, and the depth is set within
+The requirements accept every depth from 4 to 12, and the depth is set within
 that range after the first synthesis of the slice to come nearest 26,000
-cells.
+cells. At the planned depth of 8 the slice mapped to 20,564 cells, and a
+depth of 12 adds about 3,500, so ``QUEUE_DEPTH`` is 12 (run record r01).
 
-The exact burst length at the chosen depth is measured by the banks run of
-the testbench and is entered in this section once that run has passed.
+At a depth of 12 a burst of exactly 24 samples (2 x ``QUEUE_DEPTH``) at one
+per cycle to distinct rows of one bank is absorbed without a stall, and the
+25th sample stalls the FIFO head. After that the bank takes one sample every
+two cycles. The banks run of the testbench checks the exact figure
+(``FIGURE queue_burst``).
 
 Epochs and export
 -----------------
@@ -565,7 +569,7 @@ on meanwhile.
 
 Before the drain starts, the marker needs six cycles to reach the slices, up
 to about 32 cycles behind the 16 FIFO entries ahead of it, and about
-2 x ``QUEUE_DEPTH`` = 16 cycles for the older updates to write back. With the
+2 x ``QUEUE_DEPTH`` = 24 cycles for the older updates to write back. With the
 header, the export register and the drain pipeline, a drain ends about 1,100
 cycles after the flip. The minimum epoch length of 2,048 cycles leaves nearly
 half of the epoch in reserve. The export run of the testbench runs at that
@@ -639,9 +643,10 @@ One round has these steps:
 #. The ring side raises the request. A pending write goes with it, its flag,
    address and data held in registers that are not reset.
 #. After the request is synchronized, the core side applies the write, if
-   any, in one cycle. In the next cycle it samples every readable register
-   into a snapshot register, so the snapshot reflects the write, and then
-   raises the acknowledge.
+   any, in one cycle. Four cycles later it samples every readable register
+   into a snapshot register and then raises the acknowledge. The wait lets a
+   write take its full effect first, because a BIST start reaches the status
+   bits three edges after the write.
 #. After the acknowledge is synchronized, the ring side copies the snapshot
    into its ring-side copy, sets its valid bit, clears busy if the round
    carried its write, and drops the request.
@@ -674,8 +679,8 @@ first round that completes after both resets sets the valid bit again.
 
 The bound adds up as follows for a ring reset: up to four cycles in the reset
 synchronizer and one in the slice's reset flop, one cycle to raise the
-request, about two cycles for the core side (six ``clk`` cycles), three cycles
-to synchronize the acknowledge and one to set valid. That comes to at most 12
+request, about three cycles for the core side (nine ``clk`` cycles), three cycles
+to synchronize the acknowledge and one to set valid. That comes to at most 13
 cycles at the node. After a core reset, its synchronizers take about 5 ns and
 the ring side sees the release within three more cycles, which gives the same
 total. The last node sees a frame four cycles after node 0. During a ring reset

@@ -1,5 +1,5 @@
 module lse_bank #(
-    parameter QUEUE_DEPTH = 8
+    parameter QUEUE_DEPTH = 12
 ) (
     input             clk,
     input             rst_n,
