@@ -1,0 +1,80 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set root [file dirname $flow_dir]
+source $flow_dir/platform.tcl
+source $flow_dir/settings_$::env(DESIGN).tcl
+set out $::env(OUT)
+
+set_thread_count 4
+
+# known faults of the kit's liberty that recur in every session
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message STA 1212
+
+# physical views, technology first
+proc read_physical {} {
+    global tech_lef cell_lefs blocks
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach lef [macro_lefs] {
+        read_lef $lef
+    }
+    foreach block $blocks {
+        read_lef [dict get $block lef]
+    }
+}
+
+# setup at the slow corner, hold at both
+proc read_timing {} {
+    global blocks
+    define_corners slow fast
+    foreach {corner kit_corner} {slow SS fast FF} {
+        foreach lib [concat [kit_libs $kit_corner] [macro_libs]] {
+            read_liberty -corner $corner $lib
+        }
+        foreach block $blocks {
+            read_liberty -corner $corner [dict get $block $corner]
+        }
+    }
+}
+
+# the flow times the functional mode, as sign-off reads it
+proc read_constraints {} {
+    global root design
+    utl::teeStringBegin
+    read_sdc $root/constraints/$design.func.sdc
+    set messages [utl::teeStringEnd]
+    # a constraint that matches nothing stops the run
+    if {[regexp {STA-03\d\d\] [^\n]* not found} $messages line]} {
+        error "constraint matches nothing: $line"
+    }
+}
+
+proc set_parasitics_model {} {
+    source $::kit/setRC.tcl
+    # clock nets are routed on M5 and above, not at the platform's average clock RC
+    set_wire_rc -clock -layer M5
+}
+
+proc load_stage {name} {
+    global out
+    read_timing
+    read_db $out/$name.odb
+    read_constraints
+    set_parasitics_model
+}
+
+proc report_stage {name} {
+    global out
+    set file $out/$name.timing.txt
+    report_tns > $file
+    report_wns >> $file
+    report_worst_slack -max >> $file
+    report_worst_slack -min >> $file
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+    puts "$name: wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}

@@ -1,0 +1,46 @@
+set design lse_slice
+set blackboxes {}
+
+# synthesis
+set slvt_limit 0.28
+
+# floorplan
+set bank_master fakeram_256x64
+set bank_width 16.72
+set bank_height 42.0
+set bank_count 8
+
+# Each pair of banks faces its pins into a shared channel. The channel takes the
+# hold buffers (about five on each of the 74 inputs of both banks, 740 buffers of
+# 0.073 um2 in a 10 um by 42 um channel) and the bank controller's last stage. The
+# gap between pairs carries the crossbar and drain routes under the banks' straps.
+set pin_channel 10.0
+set pair_gap 7.0
+set macro_halo 1.0
+
+# The core is as wide as the bank row, and its height follows from the area at the
+# final utilization: (banks + cells x (1 + growth) + hold buffers + taps) / utilization.
+# The plan's estimate of 26,000 cells of 0.15 um2 gives 195 x 104 um.
+set target_utilization 0.53
+set growth 0.15
+set hold_buffers_per_input 5
+set bank_inputs 74
+set min_logic_band 30.0
+
+set slice_pin_layer M4
+set pin_layers {M4 M6}
+
+# routing
+set min_layer M2
+set max_layer M6
+
+# power grid
+set grid_top_layer M6
+
+# placement
+set place_density 0.62
+set setup_margin 0.0
+set hold_margin 10.0
+set clock_period 888.889
+set blocks {}
+set scan_exclude {}

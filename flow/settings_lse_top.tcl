@@ -1,0 +1,45 @@
+set design lse_top
+set blackboxes {lse_slice}
+
+# synthesis
+set slvt_limit 0.28
+
+# the reset synchronizers stay plain flops, every other flop gets scan
+set scan_exclude {*.stage\[*}
+
+# hardened slice, from its placed abstract
+set blocks [list [dict create name lse_slice \
+    lef $root/build/lse_slice/lse_slice.lef \
+    slow $root/build/lse_slice/lse_slice_SS.lib \
+    fast $root/build/lse_slice/lse_slice_FF.lib]]
+
+# floorplan
+# The die is 403 x 270 um (1.5:1). Two slices of 196.9 x 106.2 um side by side leave
+# a channel of 9 um between them, and the spine between the two rows is about 55 um.
+set die_width 403.0
+set die_height 270.0
+set margin 1.08
+set max_channel 10.0
+set table_master fakeregfile_128x64
+set table_width 8.36
+set table_height 33.6
+set table_pitch 25.0
+set table_start 70.0
+set macro_halo 1.0
+
+# power grid
+# Bumps are 50 um apart in columns of one net, VDD and VSS alternating, centred on the die.
+set bump_pitch 50.0
+set bump_columns 8
+set bump_rows 5
+set grid_top_layer M9
+
+# routing
+set min_layer M2
+set max_layer M7
+
+# placement
+set place_density 0.55
+set setup_margin 0.0
+set hold_margin 10.0
+set clock_period 888.889

@@ -1,0 +1,45 @@
+include = "signoff/lse_slice.limits.toml"
+design = "designs/lse_slice.json"
+
+[files]
+synth = "build/lse_slice/1_synth.v"
+odb = "build/lse_slice/6_final.odb"
+gds = "build/lse_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lse_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lse_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# The outside of every port keeps 60% of its clock's period, registered at both ends.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge", "core_rst_n"]
+modes = ["func"]
+reason = "the ring node's request and acknowledge, and the core reset level for its ring side, each through a two-flop lse_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.carry_write", "u_ring.hold_address", "u_ring.hold_data", "u_ring.snapshot"]
+modes = ["func"]
+reason = "held across the handshake: the write is sampled after the request is synchronized, and the snapshot after the acknowledge"

@@ -1,0 +1,110 @@
+include = "signoff/lse_top.limits.toml"
+design = "designs/lse_top.json"
+
+[files]
+synth = "build/lse_top/1_synth.v"
+odb = "build/lse_top/6_final.odb"
+gds = "build/lse_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lse_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# the hardened slice, placed four times
+[[macro]]
+name = "lse_slice"
+lef = "build/lse_slice/lse_slice.lef"
+gds = "build/lse_slice/6_final.gds"
+lib = { slow = "build/lse_slice/lse_slice_SS.lib", typical = "build/lse_slice/lse_slice_TT.lib", fast = "build/lse_slice/lse_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
+
+# In shift the tester drives the resets through the synchronizers' bypass mux.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode selects the raw reset, which the tester holds stable around the shift clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw asynchronous resets, each synchronized once in three plain flops of its clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.request", "*.acknowledge", "core_rst_n"]
+modes = ["func"]
+reason = "the ring node's request and acknowledge, and the core reset level for its ring side, each through a two-flop lse_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.carry_write", "*.hold_address", "*.hold_data", "*.snapshot"]
+modes = ["func"]
+reason = "held across the handshake: the write is sampled after the request is synchronized, and the snapshot after the acknowledge"
+
+# Bump sites on M9, four points across each 16 um bump on the straps below it. The
+# columns are 50 um apart from x = 26.5 um, the rows from y = 35 um, and the nets alternate by column.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 20.5, 35.0], ["M9", 24.5, 35.0], ["M9", 28.5, 35.0], ["M9", 32.5, 35.0],
+    ["M9", 20.5, 85.0], ["M9", 24.5, 85.0], ["M9", 28.5, 85.0], ["M9", 32.5, 85.0],
+    ["M9", 20.5, 135.0], ["M9", 24.5, 135.0], ["M9", 28.5, 135.0], ["M9", 32.5, 135.0],
+    ["M9", 20.5, 185.0], ["M9", 24.5, 185.0], ["M9", 28.5, 185.0], ["M9", 32.5, 185.0],
+    ["M9", 20.5, 235.0], ["M9", 24.5, 235.0], ["M9", 28.5, 235.0], ["M9", 32.5, 235.0],
+    ["M9", 120.5, 35.0], ["M9", 124.5, 35.0], ["M9", 128.5, 35.0], ["M9", 132.5, 35.0],
+    ["M9", 120.5, 85.0], ["M9", 124.5, 85.0], ["M9", 128.5, 85.0], ["M9", 132.5, 85.0],
+    ["M9", 120.5, 135.0], ["M9", 124.5, 135.0], ["M9", 128.5, 135.0], ["M9", 132.5, 135.0],
+    ["M9", 120.5, 185.0], ["M9", 124.5, 185.0], ["M9", 128.5, 185.0], ["M9", 132.5, 185.0],
+    ["M9", 120.5, 235.0], ["M9", 124.5, 235.0], ["M9", 128.5, 235.0], ["M9", 132.5, 235.0],
+    ["M9", 220.5, 35.0], ["M9", 224.5, 35.0], ["M9", 228.5, 35.0], ["M9", 232.5, 35.0],
+    ["M9", 220.5, 85.0], ["M9", 224.5, 85.0], ["M9", 228.5, 85.0], ["M9", 232.5, 85.0],
+    ["M9", 220.5, 135.0], ["M9", 224.5, 135.0], ["M9", 228.5, 135.0], ["M9", 232.5, 135.0],
+    ["M9", 220.5, 185.0], ["M9", 224.5, 185.0], ["M9", 228.5, 185.0], ["M9", 232.5, 185.0],
+    ["M9", 220.5, 235.0], ["M9", 224.5, 235.0], ["M9", 228.5, 235.0], ["M9", 232.5, 235.0],
+    ["M9", 320.5, 35.0], ["M9", 324.5, 35.0], ["M9", 328.5, 35.0], ["M9", 332.5, 35.0],
+    ["M9", 320.5, 85.0], ["M9", 324.5, 85.0], ["M9", 328.5, 85.0], ["M9", 332.5, 85.0],
+    ["M9", 320.5, 135.0], ["M9", 324.5, 135.0], ["M9", 328.5, 135.0], ["M9", 332.5, 135.0],
+    ["M9", 320.5, 185.0], ["M9", 324.5, 185.0], ["M9", 328.5, 185.0], ["M9", 332.5, 185.0],
+    ["M9", 320.5, 235.0], ["M9", 324.5, 235.0], ["M9", 328.5, 235.0], ["M9", 332.5, 235.0],
+]
+sources.VSS = [
+    ["M9", 70.5, 35.0], ["M9", 74.5, 35.0], ["M9", 78.5, 35.0], ["M9", 82.5, 35.0],
+    ["M9", 70.5, 85.0], ["M9", 74.5, 85.0], ["M9", 78.5, 85.0], ["M9", 82.5, 85.0],
+    ["M9", 70.5, 135.0], ["M9", 74.5, 135.0], ["M9", 78.5, 135.0], ["M9", 82.5, 135.0],
+    ["M9", 70.5, 185.0], ["M9", 74.5, 185.0], ["M9", 78.5, 185.0], ["M9", 82.5, 185.0],
+    ["M9", 70.5, 235.0], ["M9", 74.5, 235.0], ["M9", 78.5, 235.0], ["M9", 82.5, 235.0],
+    ["M9", 170.5, 35.0], ["M9", 174.5, 35.0], ["M9", 178.5, 35.0], ["M9", 182.5, 35.0],
+    ["M9", 170.5, 85.0], ["M9", 174.5, 85.0], ["M9", 178.5, 85.0], ["M9", 182.5, 85.0],
+    ["M9", 170.5, 135.0], ["M9", 174.5, 135.0], ["M9", 178.5, 135.0], ["M9", 182.5, 135.0],
+    ["M9", 170.5, 185.0], ["M9", 174.5, 185.0], ["M9", 178.5, 185.0], ["M9", 182.5, 185.0],
+    ["M9", 170.5, 235.0], ["M9", 174.5, 235.0], ["M9", 178.5, 235.0], ["M9", 182.5, 235.0],
+    ["M9", 270.5, 35.0], ["M9", 274.5, 35.0], ["M9", 278.5, 35.0], ["M9", 282.5, 35.0],
+    ["M9", 270.5, 85.0], ["M9", 274.5, 85.0], ["M9", 278.5, 85.0], ["M9", 282.5, 85.0],
+    ["M9", 270.5, 135.0], ["M9", 274.5, 135.0], ["M9", 278.5, 135.0], ["M9", 282.5, 135.0],
+    ["M9", 270.5, 185.0], ["M9", 274.5, 185.0], ["M9", 278.5, 185.0], ["M9", 282.5, 185.0],
+    ["M9", 270.5, 235.0], ["M9", 274.5, 235.0], ["M9", 278.5, 235.0], ["M9", 282.5, 235.0],
+    ["M9", 370.5, 35.0], ["M9", 374.5, 35.0], ["M9", 378.5, 35.0], ["M9", 382.5, 35.0],
+    ["M9", 370.5, 85.0], ["M9", 374.5, 85.0], ["M9", 378.5, 85.0], ["M9", 382.5, 85.0],
+    ["M9", 370.5, 135.0], ["M9", 374.5, 135.0], ["M9", 378.5, 135.0], ["M9", 382.5, 135.0],
+    ["M9", 370.5, 185.0], ["M9", 374.5, 185.0], ["M9", 378.5, 185.0], ["M9", 382.5, 185.0],
+    ["M9", 370.5, 235.0], ["M9", 374.5, 235.0], ["M9", 378.5, 235.0], ["M9", 382.5, 235.0],
+]
