@@ -129,10 +129,11 @@ check-floorplan-fails: $(SLICE)/3_place.odb
 	fi
 
 # functional sign-off groups of both levels
-SIGNOFF_BENCH ?= lock,design,bench
+SIGNOFF_BENCH ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 8
 bench:
-	signoff run signoff/lse_top.toml --only $(SIGNOFF_BENCH) -j 4 --out $(BUILD)/signoff/lse_top.bench
-	signoff run signoff/lse_slice.toml --only $(SIGNOFF_BENCH) -j 4 --out $(BUILD)/signoff/lse_slice.bench
+	signoff run signoff/lse_top.toml --only $(SIGNOFF_BENCH) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lse_top.bench
+	signoff run signoff/lse_slice.toml --only $(SIGNOFF_BENCH) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lse_slice.bench
 
 # early sign-off: the slice on its placed database, the top on its synthesized netlist
 early: $(SLICE)/3_place.odb $(SLICE)/lse_slice.lef $(TOP)/1_synth.v

@@ -19,6 +19,17 @@ options.lefdef_config.macro_resolution_mode = 1
 view = lay.LayoutView()
 view.load_layout(sys.argv[1], options, True)
 view.max_hier()
+
+# the power straps on M5 and above hide the cells, so only the lower layers are drawn
+hidden = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if properties.source.split(".")[0].split(" ")[0] in hidden:
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
+    layer.next()
+
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
 view.save_image(sys.argv[2], 900, 600)

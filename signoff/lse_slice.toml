@@ -18,6 +18,11 @@ sdc = ["constraints/lse_slice.shift.sdc"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 
+# the table SRAMs of the top, which the bench simulates around the slice
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
 # The outside of every port keeps 60% of its clock's period, registered at both ends.
 [[timing.port]]
 name = "*"
