@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Timing is at
+the SS corner with ideal clocks until a tree is built. Overflow and DRC count
+need global and detailed routing, which no run has reached yet. Area is the
+standard-cell area without fill, and the top's figure leaves out the slices.
+Run r01 used the RTL of its commit with the flow scripts as committed in 382416c.
+
+======= ======= ========= ======= ========== ========== ========== ========== ======= ============
+Run     Level   Commit    Stage   WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)
+======= ======= ========= ======= ========== ========== ========== ========== ======= ============
+r01     slice   7a095c0   place   -4.7       -15        -9.9       n/a        n/a     2,909
+r01     top     7a095c0   place   -62.3      -2,052     -9.8       n/a        n/a     6,123
+r02     slice   382416c   place   -4.0       -8         -9.9       n/a        n/a     3,366
+r02     top     382416c   place   -7.6       -29        -9.8       n/a        n/a     6,117
+======= ======= ========= ======= ========== ========== ========== ========== ======= ============
+
+.. toctree::
+
+   r01_first_synthesis
+   r02_trial_placement
