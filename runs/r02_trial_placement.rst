@@ -49,14 +49,14 @@ came out 94 um tall rather than the plan's 104 um.
 Figures
 -------
 
-======= ======= ========== ======== ====== ======== ======== ========= ============
-Run     Level   Synthesis  Placed   SLVT   WNS (ps) TNS (ps) Hold (ps) Utilization
-======= ======= ========== ======== ====== ======== ======== ========= ============
-r01     slice   20,564     22,751   7.3%   -4.7     -15      -9.9     50.4%
-r02     slice   23,509     25,385   10.7%  -4.0     -8       -9.9     50.2%
-r01     top     37,813     43,955   7.9%   -62.3    -2,052   -9.8     73.2%
-r02     top     38,885     44,399   11.6%  -7.6     -29      -9.8     76.7%
-======= ======= ========== ======== ====== ======== ======== ========= ============
+=== ===== ========= ====== ===== ======== ======== ========= ===========
+Run Level Synthesis Placed SLVT  WNS (ps) TNS (ps) Hold (ps) Utilization
+=== ===== ========= ====== ===== ======== ======== ========= ===========
+r01 slice 20,564    22,751 7.3%  -4.7     -15      -9.9      50.4%
+r02 slice 23,509    25,385 10.7% -4.0     -8       -9.9      50.2%
+r01 top   37,813    43,955 7.9%  -62.3    -2,052   -9.8      73.2%
+r02 top   38,885    44,399 11.6% -7.6     -29      -9.8      76.7%
+=== ===== ========= ====== ===== ======== ======== ========= ===========
 
 The top's utilization counts the four slice abstracts as macros. The slice's
 planned final utilization, with 15% growth and the hold buffers, is 52.8%.
