@@ -10,7 +10,7 @@ kit_lef = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms
 lefs = [os.path.join(kit_lef, "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(kit_lef, "asap7sc7p5t_28_*_1x_220121a.lef")))
 lefs += [os.path.join(kit_lef, name) for name in ("fakeram_256x64.lef", "fakeregfile_128x64.lef")]
-lefs += sys.argv[3:]
+lefs += [os.path.abspath(path) for path in sys.argv[3:]]
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
