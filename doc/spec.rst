@@ -477,8 +477,9 @@ depth of 12 adds about 3,500, so ``QUEUE_DEPTH`` is 12 (run record r01).
 At a depth of 12 a burst of exactly 24 samples (2 x ``QUEUE_DEPTH``) at one
 per cycle to distinct rows of one bank is absorbed without a stall, and the
 25th sample stalls the FIFO head. After that the bank takes one sample every
-two cycles. The banks run of the testbench checks the exact figure
-(``FIGURE queue_burst``).
+two cycles, so a burst of N such samples with N above 24 stalls the head for
+N - 24 cycles, which ``STALLS`` counts. The banks run of the testbench checks
+the exact figure (``FIGURE queue_burst``).
 
 Epochs and export
 -----------------
@@ -655,8 +656,11 @@ One round has these steps:
 
 A read therefore returns, in its own frame, a copy that is at most about two
 rounds old. Busy is set when a write is accepted and is cleared only when the
-round that carried it completes. Every read that is answered 001 after a write
-to the same node returns values sampled after that write took effect.
+round that carried it completes. That takes at least four ``ring_clk`` cycles
+after the last byte of the write, so an access to the same node that follows
+within three idle cycles is answered 011. Every read that is answered 001
+after a write to the same node returns values sampled after that write took
+effect.
 
 The ring-side valid bit is cleared by the ring reset and by the core reset,
 which reaches the ring side through a synchronizer. While the core is in
@@ -710,7 +714,9 @@ Reset synchronizers
 Each raw reset is synchronized once, in the top, by three plain flops without
 an asynchronous clear, so both edges are synchronized and no flop downstream
 sees the reset change inside its setup window. With ``test_mode`` high the
-synchronizer is bypassed and the tester drives the reset directly. The top
+synchronizer is bypassed and the tester drives the reset directly. A falling
+``rst_n`` then forces ``evt_ready`` and ``exp_tvalid`` low at once, and a
+falling ``ring_rst_n`` does the same to ``ring_out_valid``. The top
 drives each slice's ``rst_n`` and ``ring_rst_n`` from one more flop per slice,
 placed near the slice pins, and the slices take them as timed synchronous
 inputs. Every level therefore leaves reset in a known cycle.

@@ -377,6 +377,17 @@ def expiry_case(folder):
         assert case.send(flow, False, step=15).outcome == model.SAMPLE
     for flow in lost[30:]:
         assert case.send(flow, False).outcome == model.UNMATCHED
+
+    # an entry just inside the scrubber's margin survives a sweep and still pairs once TIMEOUT is raised
+    age = timeout + (1 << 20) - (1 << 18)
+    clock_stamp = ((case.timestamp + age + 0x10_0000) & ~0xF_FFFF) + 0x1000
+    kept = case.new_flow()
+    case.send(kept, True, clock_stamp - age)
+    case.watch_scrubber = False
+    case.send(case.new_flow(), False, clock_stamp)
+    case.gap(4000, scrub=True)
+    case.config(0, TIMEOUT_ADDRESS, 1 << 31)
+    assert case.send(kept, False).outcome == model.SAMPLE
     case.end()
     return case
 
@@ -391,12 +402,17 @@ def latency_for_bucket(bucket):
 def banks_case(folder):
     case = Case("banks", 41)
     case.segment()
-    case.config(0, EPOCH_LEN_ADDRESS, 12288)
+    case.config(0, EPOCH_LEN_ADDRESS, 36864)
+
+    def bank_rows(slice_index, bank):
+        return [(16 * slice_index + service, 8 * high + (bank ^ (service & 7))) for high in range(3, 8)
+                for service in range(16)]
+
     bank = 3
-    rows = [(service, 8 * high + (bank ^ (service & 7))) for high in range(3, 8) for service in range(16)]
+    rows = bank_rows(0, bank)
     case.rng.shuffle(rows)
 
-    def burst(pairs, begin, end, argument):
+    def burst(pairs, bank, begin, end, argument):
         flows = [case.new_flow(service, 0) for service, _ in pairs]
         base = case.timestamp + (1 << 17)
         closes = [base + 200 + index for index in range(len(flows))]
@@ -413,12 +429,20 @@ def banks_case(folder):
 
     # distinct rows of one bank
     for length in list(range(2 * QUEUE_DEPTH - 4, 2 * QUEUE_DEPTH + 5)) + [6 * QUEUE_DEPTH]:
-        burst(rows[:length], PHASE_BANK_BEGIN, PHASE_BANK_END, length)
+        burst(rows[:length], bank, PHASE_BANK_BEGIN, PHASE_BANK_END, length)
         case.rng.shuffle(rows)
 
     # one row, and two rows in turn, coalesce in the queue
-    burst([rows[0]] * 64, PHASE_COALESCE_BEGIN, PHASE_COALESCE_END, 64)
-    burst([rows[1], rows[2]] * 32, PHASE_COALESCE_BEGIN, PHASE_COALESCE_END, 64)
+    burst([rows[0]] * 64, bank, PHASE_COALESCE_BEGIN, PHASE_COALESCE_END, 64)
+    burst([rows[1], rows[2]] * 32, bank, PHASE_COALESCE_BEGIN, PHASE_COALESCE_END, 64)
+
+    # every bank of every slice a few samples past a full queue, with the slice in bits 17:16 of the argument
+    length = 2 * QUEUE_DEPTH + 4
+    for slice_index in range(4):
+        for other_bank in range(8):
+            pairs = bank_rows(slice_index, other_bank)
+            case.rng.shuffle(pairs)
+            burst(pairs[:length], other_bank, PHASE_BANK_BEGIN, PHASE_BANK_END, slice_index << 16 | length)
 
     # one latency for every service, then for every service of one slice
     for services, code in ((list(range(64)), 2), (list(range(16, 32)), 3)):

@@ -628,19 +628,20 @@ module lse_tb;
         ring_release();
     endtask
 
-    // a frame followed by a second one after a single idle cycle
+    // a frame followed by a second one after a number of idle cycles
     task automatic ring_frame_pair(input int node, input int op_first, input int address_first,
                                    input logic [31:0] data_first, input int op_second, input int address_second,
                                    input logic [31:0] data_second, output int status_first, output int status_second,
-                                   output logic [31:0] read_second);
+                                   output logic [31:0] read_second, input int idle = 1);
         int expected_index;
         int waited;
         ring_acquire();
         expected_index = response_count;
         ring_send_bytes({node[2:0], 3'b000, op_first[1:0]}, address_first[7:0], data_first);
+        repeat (idle - 1) @(negedge ring_clk);
         ring_send_bytes({node[2:0], 3'b000, op_second[1:0]}, address_second[7:0], data_second);
         waited = 0;
-        while (response_count < expected_index + 2 && waited < 48) begin
+        while (response_count < expected_index + 2 && waited < 48 + idle) begin
             @(negedge ring_clk);
             waited++;
         end
@@ -972,21 +973,28 @@ module lse_tb;
             end
             PHASE_BANK_BEGIN, PHASE_COALESCE_BEGIN: begin
                 wait_cycles(40);
-                ring_read(1, 4, stalls_before);
-                ring_read(1, 3, coalesced_before);
+                ring_read(argument[17:16] + 1, 4, stalls_before);
+                ring_read(argument[17:16] + 1, 3, coalesced_before);
                 if (segment_headers != 0)
                     fail("an epoch boundary fell inside the bank bursts");
             end
             PHASE_BANK_END, PHASE_COALESCE_END: begin
                 logic [31:0] stalls;
                 logic [31:0] coalesced;
+                int length;
+                int expected;
+                length = argument[15:0];
                 wait_cycles(200);
-                ring_read(1, 4, stalls);
-                ring_read(1, 3, coalesced);
+                ring_read(argument[17:16] + 1, 4, stalls);
+                ring_read(argument[17:16] + 1, 3, coalesced);
                 if (segment_headers != 0)
                     fail("an epoch boundary fell inside the bank bursts");
-                if (code == PHASE_BANK_END && bank_bursts < 64) begin
-                    bank_lengths[bank_bursts] = argument;
+                expected = length > 2 * QUEUE_DEPTH ? length - 2 * QUEUE_DEPTH : 0;
+                if (code == PHASE_BANK_END && stalls - stalls_before != expected)
+                    fail($sformatf("a burst of %0d samples to one bank of slice %0d stalled %0d cycles, expected %0d",
+                                   length, argument[17:16], stalls - stalls_before, expected));
+                if (code == PHASE_BANK_END && argument[17:16] == 0 && bank_bursts < 64) begin
+                    bank_lengths[bank_bursts] = length;
                     bank_stalls[bank_bursts] = stalls - stalls_before;
                     bank_bursts++;
                 end
@@ -1240,6 +1248,7 @@ module lse_tb;
     task automatic test_ring();
         int status;
         int status_second;
+        int headers_before;
         logic [31:0] value;
         logic [31:0] second;
 
@@ -1311,6 +1320,43 @@ module lse_tb;
         shadow_shift[2] = 32'h0000_0405;
         check_configuration("after the ring writes");
 
+        // a read or a second write 1 to 8 idle cycles behind a write, on every node. Up to three idle cycles the
+        // write's round cannot have completed, so the answer must be busy.
+        for (int node = 0; node < 5; node++) begin
+            int address;
+            address = node == 0 ? 2 : 1;
+            for (int idle = 1; idle <= 8; idle++) begin
+                logic [31:0] first;
+                logic [31:0] dropped;
+                first = node == 0 ? 32'h1000_0000 | idle << 8 | node : idle << 8 | node;
+                dropped = first | 32'h0000_1010;
+                ring_frame_pair(node, OP_WRITE, address, first, OP_READ, address, 32'h0, status, status_second, second,
+                                idle);
+                if (status != STATUS_OK)
+                    fail($sformatf("node %0d: write answered status %0d", node, status));
+                if (status_second == STATUS_OK ? idle <= 3 || !config_matches(node, address, first, second)
+                                               : status_second != STATUS_BUSY)
+                    fail($sformatf("node %0d: read %0d idle cycles behind a write answered status %0d data %08x, written %08x",
+                                   node, idle, status_second, second, first));
+                ring_read(node, address, value);
+                if (!config_matches(node, address, first, value))
+                    fail($sformatf("node %0d: reads %08x after a write of %08x", node, value, first));
+                ring_frame_pair(node, OP_WRITE, address, first ^ 32'h0000_0303, OP_WRITE, address, dropped, status,
+                                status_second, second, idle);
+                ring_read(node, address, value);
+                if (status != STATUS_OK
+                    || status_second == STATUS_OK && (idle <= 3 || !config_matches(node, address, dropped, value))
+                    || status_second == STATUS_BUSY && !config_matches(node, address, first ^ 32'h0000_0303, value)
+                    || status_second != STATUS_OK && status_second != STATUS_BUSY)
+                    fail($sformatf("node %0d: writes %0d idle cycles apart answered status %0d and %0d, then read %08x",
+                                   node, idle, status, status_second, value));
+            end
+        end
+        ring_write(0, 2, shadow_timeout);
+        for (int node = 1; node < 5; node++)
+            ring_write(node, 1, shadow_shift[node - 1]);
+        check_configuration("after the write sweep");
+
         // a core reset alone: no valid access while it lasts, and writes are dropped
         fork
             core_reset_pulse(300);
@@ -1337,6 +1383,19 @@ module lse_tb;
         wait_driver(20000);
         wait_drained("ring traffic");
         check_slice_samples("ring traffic");
+
+        // an epoch length above 2^23 keeps the epoch running
+        wait_for_header(headers_seen + 1, 4000, "the epoch after the ring traffic");
+        headers_before = headers_seen;
+        configure(0, 1, 32'h0080_0800);
+        wait_cycles(4000);
+        if (headers_seen != headers_before)
+            fail($sformatf("EPOCH_LEN %08x: %0d epochs ended within 4000 cycles", shadow_epoch_len,
+                           headers_seen - headers_before));
+        ring_read(0, 7, value);
+        if (value != last_header[31:0] + 1)
+            fail($sformatf("EPOCH_NUMBER %0d under a long epoch, expected %0d", value, last_header[31:0] + 1));
+        configure(0, 1, EPOCH_LEN_DEFAULT);
 
         // a ring reset alone keeps the configuration
         ring_reset_pulse(4);
@@ -1416,6 +1475,25 @@ module lse_tb;
         end
         run_segment("traffic after the resets");
         check_slice_samples("traffic after the resets");
+
+        // with test_mode high the raw core reset bypasses the synchronizer
+        test_mode = 1'b1;
+        do
+            @(negedge clk);
+        while (!evt_ready);
+        rst_n = 1'b0;
+        #(clk_low_ns / 2.0);
+        if (evt_ready)
+            fail("evt_ready still high after rst_n fell with test_mode high");
+        repeat (27) @(negedge clk);
+        test_mode = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        core_release_cycle = cycle;
+        core_release_ring_cycle = ring_cycle;
+        after_core_reset();
+        wait_all_nodes("core reset in test mode");
+        check_configuration("after a core reset in test mode");
     endtask
 
     task automatic test_crossing();
