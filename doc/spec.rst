@@ -447,7 +447,8 @@ started adds to that entry's count and increments ``COALESCED``. Otherwise it
 takes a new entry. An entry waits a few tens of cycles at most before its
 operation starts, far fewer than the 255 merges that its 8-bit count holds.
 A full queue stalls the FIFO head, which holds back credits and, in turn, the
-event port, and every stalled cycle increments ``STALLS``.
+event port, and every stalled cycle increments ``STALLS``. An update that
+coalesces is taken even when its queue is full, so it never stalls.
 
 Read-modify-write
 ~~~~~~~~~~~~~~~~~

@@ -399,6 +399,30 @@ def latency_for_bucket(bucket):
     return 1 << power | (bucket & 3) << (power - 2)
 
 
+# Rows one service bit apart arrive while the first of them waits in queue slot 2, which a burst of one
+# sample per cycle from an idle bank gives at these positions.
+NEIGHBOUR_POSITIONS = ((6, 8), (7, 11), (9, 14), (10, 17), (12, 20), (13, 23))
+
+
+def neighbour_order(rows, length, slice_index, rng):
+    rows = list(rows)
+    rng.shuffle(rows)
+    order = [None] * length
+    used = set()
+    for index, (first, second) in enumerate(NEIGHBOUR_POSITIONS):
+        flip = 1 << (index + slice_index) % 4
+        held = 0 if slice_index % 2 else flip
+        for service, bucket in rows:
+            partner_service = service ^ flip
+            partner = (partner_service, bucket & ~7 | (bucket ^ service ^ partner_service) & 7)
+            if (service & flip) == held and partner in rows and not {(service, bucket), partner} & used:
+                order[first], order[second] = (service, bucket), partner
+                used |= {(service, bucket), partner}
+                break
+    spare = iter(row for row in rows if row not in used)
+    return [row if row is not None else next(spare) for row in order]
+
+
 def banks_case(folder):
     case = Case("banks", 41)
     case.segment()
@@ -436,13 +460,15 @@ def banks_case(folder):
     burst([rows[0]] * 64, bank, PHASE_COALESCE_BEGIN, PHASE_COALESCE_END, 64)
     burst([rows[1], rows[2]] * 32, bank, PHASE_COALESCE_BEGIN, PHASE_COALESCE_END, 64)
 
-    # every bank of every slice a few samples past a full queue, with the slice in bits 17:16 of the argument
+    # every bank of every slice a few samples past a full queue, then merges into the entry in the last slot;
+    # the argument carries the slice in bits 17:16 and the merges in bits 27:20
     length = 2 * QUEUE_DEPTH + 4
+    merges = 4
     for slice_index in range(4):
         for other_bank in range(8):
-            pairs = bank_rows(slice_index, other_bank)
-            case.rng.shuffle(pairs)
-            burst(pairs[:length], other_bank, PHASE_BANK_BEGIN, PHASE_BANK_END, slice_index << 16 | length)
+            order = neighbour_order(bank_rows(slice_index, other_bank), length, slice_index, case.rng)
+            burst(order + [order[-1]] * merges, other_bank, PHASE_BANK_BEGIN, PHASE_BANK_END,
+                  merges << 20 | slice_index << 16 | length)
 
     # one latency for every service, then for every service of one slice
     for services, code in ((list(range(64)), 2), (list(range(16, 32)), 3)):

@@ -982,8 +982,10 @@ module lse_tb;
                 logic [31:0] stalls;
                 logic [31:0] coalesced;
                 int length;
+                int merges;
                 int expected;
                 length = argument[15:0];
+                merges = argument[27:20];
                 wait_cycles(200);
                 ring_read(argument[17:16] + 1, 4, stalls);
                 ring_read(argument[17:16] + 1, 3, coalesced);
@@ -991,8 +993,11 @@ module lse_tb;
                     fail("an epoch boundary fell inside the bank bursts");
                 expected = length > 2 * QUEUE_DEPTH ? length - 2 * QUEUE_DEPTH : 0;
                 if (code == PHASE_BANK_END && stalls - stalls_before != expected)
-                    fail($sformatf("a burst of %0d samples to one bank of slice %0d stalled %0d cycles, expected %0d",
-                                   length, argument[17:16], stalls - stalls_before, expected));
+                    fail($sformatf("a burst of %0d rows and %0d merges to one bank of slice %0d stalled %0d cycles, expected %0d",
+                                   length, merges, argument[17:16], stalls - stalls_before, expected));
+                if (code == PHASE_BANK_END && coalesced - coalesced_before != merges)
+                    fail($sformatf("a burst of %0d rows and %0d merges to one bank of slice %0d coalesced %0d",
+                                   length, merges, argument[17:16], coalesced - coalesced_before));
                 if (code == PHASE_BANK_END && argument[17:16] == 0 && bank_bursts < 64) begin
                     bank_lengths[bank_bursts] = length;
                     bank_stalls[bank_bursts] = stalls - stalls_before;
