@@ -19,11 +19,14 @@ TOP_SETTINGS := flow/settings_lse_top.tcl
 SLICE_SDC := constraints/lse_slice.func.sdc
 TOP_SDC := constraints/lse_top.func.sdc
 
-.PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top ci-flow clean-flow FORCE
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice abstract-slice synth-top floorplan-top place-top ci-flow clean-flow FORCE
 
 synth-slice: $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_pdn.odb
 place-slice: $(SLICE)/3_place.odb
+cts-slice: $(SLICE)/4_cts.odb
+route-slice: $(SLICE)/6_final.odb
+gds-slice: $(SLICE)/6_final.gds
 abstract-slice: $(SLICE)/lse_slice.lef
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_pdn.odb
@@ -68,13 +71,30 @@ $(SLICE)/3_place.odb: $(SLICE)/place.inputs
 	$(call run_openroad,lse_slice,flow/place.tcl)
 	cat $(@D)/3_place.size.txt
 
+$(SLICE)/cts.inputs: $(SLICE)/3_place.odb flow/cts.tcl flow/stitch.tcl $(COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) FORCE
+	$(inputs)
+$(SLICE)/4_cts.odb: $(SLICE)/cts.inputs
+	$(call run_openroad,lse_slice,flow/cts.tcl)
+
+$(SLICE)/route.inputs: $(SLICE)/4_cts.odb flow/route.tcl $(COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) FORCE
+	$(inputs)
+$(SLICE)/6_final.odb: $(SLICE)/route.inputs
+	$(call run_openroad,lse_slice,flow/route.tcl)
+
+$(SLICE)/gds.inputs: $(SLICE)/6_final.odb flow/gds.tcl flow/platform.tcl $(SLICE_SETTINGS) FORCE
+	$(inputs)
+$(SLICE)/6_final.gds: $(SLICE)/gds.inputs
+	DESIGN=lse_slice OUT=$(@D) tclsh flow/gds.tcl 2>&1 | tee $(@D)/gds.log
+
 # Each corner's timing view is written in a session of its own, because with several
-# corners loaded every view gets the slow corner's clock-to-output.
-$(SLICE)/abstract.inputs: $(SLICE)/3_place.odb flow/abstract.tcl $(COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) FORCE
+# corners loaded every view gets the slow corner's clock-to-output. The views come from
+# the routed slice once it exists, and from the placed one before.
+SLICE_ABSTRACT := $(if $(wildcard $(SLICE)/6_final.odb),6_final,3_place)
+$(SLICE)/abstract.inputs: $(SLICE)/$(SLICE_ABSTRACT).odb flow/abstract.tcl $(COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) FORCE
 	$(inputs)
 $(SLICE)/lse_slice.lef: $(SLICE)/abstract.inputs
 	for corner in SS TT FF; do \
-	    DESIGN=lse_slice OUT=$(@D) CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/abstract_$$corner.log; \
+	    DESIGN=lse_slice OUT=$(@D) CORNER=$$corner STAGE=$(SLICE_ABSTRACT) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/abstract_$$corner.log; \
 	done
 
 # top

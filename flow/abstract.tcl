@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 # one corner a session
 set corner $::env(CORNER)
-read_db $out/3_place.odb
+set stage $::env(STAGE)
+read_db $out/$stage.odb
 foreach lib [concat [kit_libs $corner] [macro_libs]] {
     read_liberty $lib
 }
@@ -10,13 +11,22 @@ foreach lib [concat [kit_libs $corner] [macro_libs]] {
 # The view is written without driving cells on the inputs, or the clock port's
 # driver would be counted into every arc of the model.
 set ::lse_timing_model 1
+if {$stage ne "3_place"} {
+    set ::clock_tree_built 1
+}
 read_constraints
 set_parasitics_model
-estimate_parasitics -placement
+if {[file exists $out/$stage.spef]} {
+    read_spef $out/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
-    write_verilog $out/3_place.v
+    if {$stage eq "3_place"} {
+        write_verilog $out/3_place.v
+    }
 }

@@ -71,8 +71,12 @@ foreach name $banks {
     } else {
         set orientation MY
     }
-    place_macro -macro_name $name -location [list $x $bank_y] -orientation $orientation -exact
-    puts $report [format "%-40s %8.3f %8.3f %s" $name $x $bank_y $orientation]
+    # Without -exact the bank moves onto the routing tracks, which puts its M4 pins on
+    # M4 tracks. Placed exactly, the pins sat half a pitch off, and the detailed router
+    # found no path to some of them (DRT-0255).
+    place_macro -macro_name $name -location [list $x $bank_y] -orientation $orientation
+    set location [[$block findInst $name] getLocation]
+    puts $report [format "%-40s %8.3f %8.3f %s" $name {*}[lmap value $location {expr {$value / 1000.0}}] $orientation]
     incr slot
 }
 close $report

@@ -37,14 +37,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.request", "u_ring.acknowledge", "core_rst_n"]
-modes = ["func"]
-reason = "the ring node's request and acknowledge, and the core reset level for its ring side, each through a two-flop lse_sync"
+# the lockup latches of the scan chains and the slice's unused test pin
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the chain's bit for half a cycle where a chain passes from clk flops to ring_clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's resets arrive already synchronized, and bypassed in test mode, from the top, so the pin only completes the test interface"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "synchroniser"
+from = ["u_ring.u_ack_sync.d[0]", "u_ring.u_req_sync.d[0]"]
+modes = ["func"]
+reason = "the ring node's request and acknowledge, each through a two-flop lse_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.u_core_reset_sync.d[0]"]
+modes = ["func"]
+reason = "the core reset level for the ring side of the node, through a two-flop lse_sync"
+
+[[crossing]]
+scheme = "other"
 from = ["u_ring.carry_write", "u_ring.hold_address", "u_ring.hold_data", "u_ring.snapshot"]
 modes = ["func"]
-reason = "held across the handshake: the write is sampled after the request is synchronized, and the snapshot after the acknowledge"
+reason = "held across the handshake and only flagged valid: the write is sampled after the request is synchronized, and the snapshot after the acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+modes = ["func"]
+reason = "tie pins of the slice's placement, constant while the chip runs"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.copy*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the scan path from the last ring_clk flop of a chain to its output, held off by scan_en in functional mode"

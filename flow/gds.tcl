@@ -1,0 +1,31 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/platform.tcl
+source $flow_dir/settings_$::env(DESIGN).tcl
+set out [file normalize $::env(OUT)]
+
+# technology file
+# KLayout resolves the LEF names of a technology file from the DEF's folder and
+# streams without vias when they miss, so the copy names every LEF by its full path.
+set lef_files {}
+foreach lef [concat [list $tech_lef] $cell_lefs [macro_lefs]] {
+    append lef_files "<lef-files>[file normalize $lef]</lef-files>"
+}
+set file [open $kit/KLayout/asap7.lyt]
+set tech [read $file]
+close $file
+regsub {<lef-files>.*?</lef-files>} $tech $lef_files tech
+set file [open $out/6_final.lyt w]
+puts -nonewline $file $tech
+close $file
+
+set cell_gds {}
+foreach tag $vt_tags {
+    lappend cell_gds $kit/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+
+# The kit ships no layout for its fakeram macros, so their cells stay empty and
+# the macros are black boxes to the decks.
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+exec klayout -zz -rd design_name=$design -rd in_def=$out/6_final.def -rd in_files=[join $cell_gds] \
+    -rd seal_file= -rd out_file=$out/6_final.gds -rd tech_file=$out/6_final.lyt -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

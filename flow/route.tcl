@@ -1,0 +1,79 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage 4_cts
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# global route
+# Without -allow_congestion the router stops on any overflow, so no congested
+# database reaches detailed routing.
+global_route -guide_file $out/5_route.guide -congestion_iterations 50 \
+    -congestion_report_file $out/5_global_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_global_route_before_repair
+
+# repair on global-route parasitics
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# shift hold, as in the clock tree stage
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+read_sdc $root/constraints/$design.shift.sdc
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_global_route.congestion.rpt
+
+read_constraints
+estimate_parasitics -global_routing
+report_stage 5_global_route
+
+set route_setup_limit -20.0
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst < $route_setup_limit} {
+    error "setup at global route is $worst ps, below $route_setup_limit ps: not routed"
+}
+
+write_db $out/5_global_route.odb
+
+# detailed route
+detailed_route -output_drc $out/5_route.drc.rpt -verbose 1
+
+# antennas
+if {[check_antennas -report_file $out/5_route.antenna.rpt] > 0} {
+    repair_antennas -iterations 3
+    detailed_route -output_drc $out/5_route.drc.rpt -verbose 1
+    check_antennas -report_file $out/5_route.antenna.rpt
+}
+
+# fill and decap
+# Every threshold flavour needs its own fill, because the placer fills each gap
+# with the flavour of the cells around it.
+set fill_cells {}
+foreach tag $vt_tags {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $out/5_route.odb
+
+# final views
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $out/6_final.v
+
+# extracted timing
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $out/6_final.spef
+read_spef $out/6_final.spef
+report_stage 6_final
