@@ -6,6 +6,8 @@ the SS corner with ideal clocks until a tree is built. Overflow and DRC count
 need global and detailed routing, which no run has reached yet. Area is the
 standard-cell area without fill, and the top's figure leaves out the slices.
 Run r01 used the RTL of its commit with the flow scripts as committed in 382416c.
+Run r03's hold is the sign-off figure of the shift mode, and its layout was
+built by the scripts before the fixes that b036fd0 commits (see its record).
 
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 Run     Level   Commit    Stage   WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)
@@ -14,9 +16,11 @@ r01     slice   7a095c0   place   -4.7       -15        -9.9       n/a        n/
 r01     top     7a095c0   place   -62.3      -2,052     -9.8       n/a        n/a     6,123
 r02     slice   382416c   place   -4.0       -8         -9.9       n/a        n/a     3,366
 r02     top     382416c   place   -7.6       -29        -9.8       n/a        n/a     6,117
+r03     slice   b036fd0   final   11.5       0          -86.6      0          0       3,492
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 
 .. toctree::
 
    r01_first_synthesis
    r02_trial_placement
+   r03_slice_route
