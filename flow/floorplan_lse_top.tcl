@@ -56,7 +56,7 @@ if {$found != 4} {
 }
 
 # table SRAMs
-# The eight table SRAMs stand in one row along the middle of the spine, 27 um apart,
+# The eight table SRAMs stand in one row along the middle of the spine, 27.216 um apart,
 # so that they span more than two bump pitches. Their pins face west, towards the hash.
 set tables {}
 foreach inst [$block getInsts] {
@@ -68,7 +68,7 @@ set tables [lsort -dictionary $tables]
 if {[llength $tables] != 8} {
     error "found [llength $tables] instances of $table_master, expected 8"
 }
-set table_y [expr {floor(($spine_bottom + ($spine_height - $table_height) / 2) / $row_height) * $row_height}]
+set table_y [expr {floor(($spine_bottom + ($spine_height - $table_height) / 2) / $table_grid_y) * $table_grid_y}]
 set slot 0
 foreach name $tables {
     set x [expr {round(($table_start + $slot * $table_pitch) / $site_width) * $site_width}]

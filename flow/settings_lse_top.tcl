@@ -29,10 +29,15 @@ set max_channel 10.0
 set table_master fakeregfile_128x64
 set table_width 8.36
 set table_height 33.6
-# The pitch is five M5 strap pitches, so that every SRAM's pin edge lies midway
-# between two strap pairs.
-set table_pitch 27.0
-set table_start 68.958
+# Table SRAMs sit on a 0.432 um grid in x, a common multiple of the 0.054 um site and
+# the 0.048 um M5 track pitch, and on a 2.16 um grid in y (floorplan stage), a common
+# multiple of the 0.27 um row and the 0.048 um M4 track pitch, so that their pins lie
+# on routing tracks. On the row grid alone every pin stood 6 nm off its M4 track, and
+# detailed routing found no access to them (DRT-0255). The pitch is 63 x 0.432 um,
+# close to five M5 strap pitches.
+set table_pitch 27.216
+set table_start 68.688
+set table_grid_y 2.16
 set macro_halo 1.0
 
 # power grid
