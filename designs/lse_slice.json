@@ -81,7 +81,8 @@
       "+test=ring",
       "+test=resets +seed=3",
       "+test=crossing +ring_ps=4011",
-      "+test=bist"
+      "+test=bist",
+      "+test=carry"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,6 +12,8 @@ import lse_model as model  # noqa: E402
 from lse_model import Engine, Event, hash_key  # noqa: E402
 
 QUEUE_DEPTH = 12
+CARRY_SAMPLES = 1 << 16
+CARRY_EPOCH_LEN = 0x31000
 SLICE_SHIFT_ADDRESS = 1
 EPOCH_LEN_ADDRESS, TIMEOUT_ADDRESS, SCRUB_ADDRESS = 1, 2, 3
 
@@ -20,7 +22,12 @@ PHASE_ALIGN, PHASE_BURST_BEGIN, PHASE_BURST_END = 1, 2, 3
 PHASE_RATE_BEGIN, PHASE_RATE_END, PHASE_STASH = 10, 11, 12
 PHASE_BANK_BEGIN, PHASE_BANK_END = 20, 21
 PHASE_COALESCE_BEGIN, PHASE_COALESCE_END = 22, 23
+PHASE_MERGE_BEGIN, PHASE_MERGE_END = 24, 25
+PHASE_FLOOD_BEGIN, PHASE_FLOOD_END = 30, 31
 PHASE_SINK = 40
+
+# {records[47:32], passes[31:0]}, the testbench sends the records before it again
+RECORD_REPEAT = 5
 
 
 class Flow:
@@ -126,6 +133,10 @@ class Case:
 
     def flow_of(self, entry):
         return self.owners[(entry.kind, entry.tag, entry.index0)]
+
+    def repeat(self, records, passes):
+        self.records.append(RECORD_REPEAT << 188 | records << 32 | passes)
+        self.events += records * passes
 
     def end(self):
         self.records.append(model.RECORD_END << 188)
@@ -494,6 +505,50 @@ def banks_case(folder):
         for flow in flows:
             case.send(flow, False, step=1)
         case.phase(PHASE_RATE_END, code)
+
+    # A second sample for the row of the sample just before it, in a write-back cycle of the bank, finds that
+    # row queued and not started. Placed every four samples from an idle bank, these merges meet queues of
+    # 1 to 12 entries, so that each lands in a different queue slot.
+    merges = QUEUE_DEPTH
+    for other_bank in range(8):
+        slice_index = other_bank % 4
+        rows = bank_rows(slice_index, other_bank)
+        case.rng.shuffle(rows)
+        distinct = iter(rows)
+        order = []
+        for position in range(4 * merges - 1):
+            order.append(order[-1] if position % 4 == 2 else next(distinct))
+        burst(order, other_bank, PHASE_MERGE_BEGIN, PHASE_MERGE_END, merges << 20 | slice_index << 16 | len(order))
+    case.end()
+    return case
+
+
+def carry_case(folder):
+    case = Case("carry", 111)
+    case.segment()
+    case.config(0, EPOCH_LEN_ADDRESS, 2048)
+
+    # the flood runs in epoch 1, so that the counters fill the upper half of their words
+    case.phase(PHASE_ALIGN, 0)
+    case.config(0, EPOCH_LEN_ADDRESS, CARRY_EPOCH_LEN)
+
+    # One flow passes 2^15 samples in bank 3 and the other 2^16 in bank 6. Each open and close pair leaves
+    # the table as it found it, so the model's outcome holds for every pass.
+    first = case.new_flow(5, 0)
+    second = case.new_flow(22, 1)
+    pairs = ((first, 100), (second, 8))
+    passes = CARRY_SAMPLES // 2
+    case.phase(PHASE_FLOOD_BEGIN)
+    for flows in (pairs, pairs[1:]):
+        before = case.engine.live_entries()
+        for flow, latency in flows:
+            assert case.send(flow, True).outcome == model.INSERT
+            result = case.send(flow, False, case.timestamp + latency)
+            assert result.outcome == model.SAMPLE
+            assert model.bank_of(flow.service, result.bucket) == (3 if flow is first else 6)
+        assert case.engine.live_entries() == before
+        case.repeat(2 * len(flows), passes - 1)
+    case.phase(PHASE_FLOOD_END)
     case.end()
     return case
 
@@ -534,6 +589,7 @@ CASES = {
     "resets_3": lambda folder: segments_case("resets_3", 71, (2000,) * 5 + (1200,)),
     "crossing": lambda folder: segments_case("crossing", 81, (2600, 800)),
     "bist": lambda folder: segments_case("bist", 91, (2400, 2400, 800)),
+    "carry": carry_case,
 }
 
 

@@ -6,7 +6,7 @@ module lse_tb;
     localparam int QUEUE_DEPTH = 12;
 
     localparam int MAX_RECORDS = 16384;
-    localparam int MAX_EVENTS = 16384;
+    localparam int MAX_EVENTS = 262144;
     localparam int MAX_ERRORS = 10;
     localparam int HIST_SIZE = 64 * 2 * 64;
 
@@ -15,6 +15,7 @@ module lse_tb;
     localparam logic [3:0] RECORD_SEGMENT = 4'd2;
     localparam logic [3:0] RECORD_CONFIG = 4'd3;
     localparam logic [3:0] RECORD_PHASE = 4'd4;
+    localparam logic [3:0] RECORD_REPEAT = 4'd5;
     localparam logic [3:0] RECORD_END = 4'd15;
 
     localparam int OUTCOME_INSERT = 0;
@@ -33,6 +34,10 @@ module lse_tb;
     localparam int PHASE_BANK_END = 21;
     localparam int PHASE_COALESCE_BEGIN = 22;
     localparam int PHASE_COALESCE_END = 23;
+    localparam int PHASE_MERGE_BEGIN = 24;
+    localparam int PHASE_MERGE_END = 25;
+    localparam int PHASE_FLOOD_BEGIN = 30;
+    localparam int PHASE_FLOOD_END = 31;
     localparam int PHASE_SINK = 40;
 
     localparam int STATUS_NONE = 0;
@@ -243,15 +248,16 @@ module lse_tb;
     longint drain_cycles_max = 0;
     longint epoch_cycles_min = 0;
     longint epoch_cycles_max = 0;
+    int unsigned largest_counter = 0;
 
     function automatic int histogram_index(int service, int kind, int bucket);
         return (service * 2 + kind) * 64 + bucket;
     endfunction
 
     function automatic void clear_expectations();
-        accepted_count = 0;
-        for (int index = 0; index <= MAX_EVENTS; index++)
+        for (int index = 0; index <= accepted_count; index++)
             gap_reclaims[index] = 0;
+        accepted_count = 0;
         expected_epoch = 0;
         consumed = 0;
         reclaims_seen = 0;
@@ -399,6 +405,8 @@ module lse_tb;
                 fail($sformatf("epoch %0d slice %0d row %0d lane %0d (service %0d kind %0d bucket %0d): counter %0d, expected %0d",
                                expected_epoch - 1, slice_index, row, lane, service, kind, bucket,
                                data[32 * lane +: 32], expected));
+            if (data[32 * lane +: 32] > largest_counter)
+                largest_counter = data[32 * lane +: 32];
         end
         next_row[slice_index] = row + 1;
         data_beats++;
@@ -836,6 +844,8 @@ module lse_tb;
         evt_valid = 1'b0;
         ring_in_valid = 1'b0;
         exp_tready = 1'b1;
+        for (int index = 0; index <= MAX_EVENTS; index++)
+            gap_reclaims[index] = 0;
         shadow_defaults();
         after_core_reset();
         reset_checks_on = 1'b1;
@@ -870,6 +880,8 @@ module lse_tb;
     int bank_bursts = 0;
     logic [31:0] stalls_before;
     logic [31:0] coalesced_before;
+    int flood_headers = 0;
+    int repeat_left = -1;
 
     task automatic record_accept(logic [191:0] record);
         int service;
@@ -971,14 +983,14 @@ module lse_tb;
                 if (value[6:3] != argument)
                     fail($sformatf("STATUS stash occupancy %0d, expected %0d", value[6:3], argument));
             end
-            PHASE_BANK_BEGIN, PHASE_COALESCE_BEGIN: begin
+            PHASE_BANK_BEGIN, PHASE_COALESCE_BEGIN, PHASE_MERGE_BEGIN: begin
                 wait_cycles(40);
                 ring_read(argument[17:16] + 1, 4, stalls_before);
                 ring_read(argument[17:16] + 1, 3, coalesced_before);
                 if (segment_headers != 0)
                     fail("an epoch boundary fell inside the bank bursts");
             end
-            PHASE_BANK_END, PHASE_COALESCE_END: begin
+            PHASE_BANK_END, PHASE_COALESCE_END, PHASE_MERGE_END: begin
                 logic [31:0] stalls;
                 logic [31:0] coalesced;
                 int length;
@@ -998,6 +1010,10 @@ module lse_tb;
                 if (code == PHASE_BANK_END && coalesced - coalesced_before != merges)
                     fail($sformatf("a burst of %0d rows and %0d merges to one bank of slice %0d coalesced %0d",
                                    length, merges, argument[17:16], coalesced - coalesced_before));
+                if (code == PHASE_MERGE_END && (stalls != stalls_before || coalesced - coalesced_before != merges))
+                    fail($sformatf("%0d samples with %0d merges into queued rows of one bank of slice %0d stalled %0d cycles and coalesced %0d",
+                                   length, merges, argument[17:16], stalls - stalls_before,
+                                   coalesced - coalesced_before));
                 if (code == PHASE_BANK_END && argument[17:16] == 0 && bank_bursts < 64) begin
                     bank_lengths[bank_bursts] = length;
                     bank_stalls[bank_bursts] = stalls - stalls_before;
@@ -1012,6 +1028,12 @@ module lse_tb;
                         fail($sformatf("a burst of %0d samples to one row coalesced only %0d", argument,
                                        coalesced - coalesced_before));
                 end
+            end
+            PHASE_FLOOD_BEGIN:
+                flood_headers = headers_seen;
+            PHASE_FLOOD_END: begin
+                if (headers_seen != flood_headers)
+                    fail("an epoch boundary fell inside the counter flood");
             end
             PHASE_SINK: begin
                 if (argument == SINK_STALL_NEXT)
@@ -1028,6 +1050,7 @@ module lse_tb;
         logic [191:0] record;
         bit ready_seen;
         driver_running = 1'b1;
+        repeat_left = -1;
         if (records[record_index][191:188] == RECORD_SEGMENT)
             record_index++;
 
@@ -1069,9 +1092,21 @@ module lse_tb;
                 end
                 RECORD_PHASE: begin
                     run_phase(int'(record[7:0]), int'(record[39:8]));
-                    if (record[7:0] == PHASE_STASH || record[7:0] >= PHASE_BANK_BEGIN && record[7:0] <= PHASE_COALESCE_END)
+                    if (record[7:0] == PHASE_STASH || record[7:0] >= PHASE_BANK_BEGIN && record[7:0] <= PHASE_MERGE_END)
                         @(negedge clk);
                     record_index++;
+                end
+                RECORD_REPEAT: begin
+                    if (repeat_left < 0)
+                        repeat_left = int'(record[31:0]);
+                    if (repeat_left > 0) begin
+                        repeat_left--;
+                        record_index -= int'(record[47:32]);
+                    end
+                    else begin
+                        repeat_left = -1;
+                        record_index++;
+                    end
                 end
                 default: begin
                     fail($sformatf("unknown record %0d at line %0d of %s", record[191:188], record_index, vector_path));
@@ -1236,6 +1271,15 @@ module lse_tb;
         if (!stalled_long)
             fail($sformatf("a same-bank burst of %0d samples never stalled the FIFO head", 6 * QUEUE_DEPTH));
         check_slice_samples("bank bursts");
+    endtask
+
+    task automatic test_carry();
+        idle_pct = 0;
+        run_segment("counter flood");
+        $display("FIGURE largest_counter %0d", largest_counter);
+        if (largest_counter < 32'h0001_0000)
+            fail($sformatf("the largest exported counter is %0d, below 2^16", largest_counter));
+        check_slice_samples("counter flood");
     endtask
 
     task automatic test_export();
@@ -1671,6 +1715,7 @@ module lse_tb;
             "resets": test_resets();
             "crossing": test_crossing();
             "bist": test_bist();
+            "carry": test_carry();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         if (short_frames != 0 && test_name != "resets" && test_name != "crossing" && test_name != "ring")
