@@ -8,6 +8,7 @@ lse_slice,bench_drain_cycles,1034
 lse_slice,bench_epoch_cycles,2053
 lse_slice,bench_event_rate,0.9993
 lse_slice,bench_full_table_event_rate,1
+lse_slice,bench_largest_counter,65536
 lse_slice,bench_one_latency_sample_rate,1
 lse_slice,bench_one_slice_sample_rate,1
 lse_slice,bench_queue_burst,24
