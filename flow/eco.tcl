@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 load_stage 5_route
+if {[info exists route_threads]} {
+    set_thread_count $route_threads
+}
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
