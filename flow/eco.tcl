@@ -61,7 +61,11 @@ if {min($setup, $hold, $shift_hold) < 0} {
         }
     }
     puts "eco: $rerouted nets routed again"
-    global_route -end_incremental
+
+    # In a new session the global router takes back the other nets from their guides,
+    # and at the top it then read congestion around the hold buffers (GRT-0116) where
+    # the route stage had none. The report shows where, and detailed routing judges it.
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/6_eco.congestion.rpt
     detailed_route -output_drc $out/6_eco.drc.rpt -verbose 1
     if {[check_antennas -report_file $out/6_eco.antenna.rpt] > 0} {
         repair_antennas -iterations 3
