@@ -77,6 +77,14 @@ if {min($setup, $hold, $shift_hold) < 0} {
     check_placement -verbose
 }
 
+# A Verilog module keeps nets and instances in one name space, and the top's clock
+# balance buffers drive nets of their own names, which the gate-level build refuses.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
+
 # final views
 write_db $out/6_final.odb
 write_def $out/6_final.def

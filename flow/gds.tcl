@@ -11,6 +11,12 @@ set lef_files {}
 foreach lef [concat [list $tech_lef] $cell_lefs [macro_lefs]] {
     append lef_files "<lef-files>[file normalize $lef]</lef-files>"
 }
+
+# Without its size from the LEF, a mirrored block is streamed with its origin at the
+# DEF location and lands one block height too low.
+foreach entry $blocks {
+    append lef_files "<lef-files>[file normalize [dict get $entry lef]]</lef-files>"
+}
 set file [open $kit/KLayout/asap7.lyt]
 set tech [read $file]
 close $file
