@@ -33,10 +33,19 @@ gds = "build/lse_slice/6_final.gds"
 lib = { slow = "build/lse_slice/lse_slice_SS.lib", typical = "build/lse_slice/lse_slice_TT.lib", fast = "build/lse_slice/lse_slice_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "lse_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement, through the slices' scan pins, which take no data in functional mode"
+
+# The scan ports in functional mode keep 40% of the period outside, as the SDC sets.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 # In shift the tester drives the resets through the synchronizers' bypass mux.
 [[crossing]]
@@ -53,65 +62,98 @@ reason = "raw asynchronous resets, each synchronized once in three plain flops o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.request", "*.acknowledge", "core_rst_n"]
+from = ["u_ring_node.u_ack_sync.d[0]", "u_ring_node.u_req_sync.d[0]"]
 modes = ["func"]
-reason = "the ring node's request and acknowledge, and the core reset level for its ring side, each through a two-flop lse_sync"
+reason = "the ring node's request and acknowledge, each through a two-flop lse_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.u_core_reset_sync.d[0]"]
+modes = ["func"]
+reason = "the core reset level for the ring side of the node, through a two-flop lse_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*.carry_write", "*.hold_address", "*.hold_data", "*.snapshot"]
+from = ["u_ring_node.carry_write", "u_ring_node.hold_address", "u_ring_node.hold_data", "u_ring_node.snapshot"]
 modes = ["func"]
 reason = "held across the handshake: the write is sampled after the request is synchronized, and the snapshot after the acknowledge"
 
+# In functional mode the slices' scan inputs feed no flop, since scan_en is held low.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan data, which a slice's flops take only in shift mode, where one tester clock drives both clock pins"
+
+# The ones of the ID word (4C530001h) reach ring node flops that have no reset, and
+# synthesis ties those flops to 1. They differ only before the first snapshot.
+[[retimed]]
+registers = ["u_ring_node.snapshot[0]", "u_ring_node.snapshot[16]", "u_ring_node.snapshot[17]", "u_ring_node.snapshot[20]", "u_ring_node.snapshot[22]", "u_ring_node.snapshot[26]", "u_ring_node.snapshot[27]", "u_ring_node.snapshot[30]",
+             "u_ring_node.copy[0][0]", "u_ring_node.copy[0][16]", "u_ring_node.copy[0][17]", "u_ring_node.copy[0][20]", "u_ring_node.copy[0][22]", "u_ring_node.copy[0][26]", "u_ring_node.copy[0][27]", "u_ring_node.copy[0][30]"]
+reason = "flops of the ID word's constant ones, which synthesis replaces by constants"
+
+# the lockup latches of the scan chains, and the timestamp bits above those the table keeps
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the chain's bit for half a cycle where a chain passes from clk flops to ring_clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["evt_data[40]", "evt_data[41]", "evt_data[42]", "evt_data[43]", "evt_data[44]", "evt_data[45]", "evt_data[46]", "evt_data[47]",
+         "evt_data[48]", "evt_data[49]", "evt_data[50]", "evt_data[51]", "evt_data[52]", "evt_data[53]", "evt_data[54]", "evt_data[55]"]
+reason = "timestamp bits 32 to 47, since the pending table keeps only the low 32 bits of the open event's time"
+
 # Power is judged over the workload's closing burst, which is the peak. Bump sites
 # are on M9, four points across each 16 um bump on the straps below it. The columns
-# are 50 um apart from x = 26.5 um, the rows from y = 35 um, and the nets alternate
-# by column.
+# are 50 um apart from x = 25.7 um, VSS first, where the power grid's M9 straps lie,
+# the rows from y = 35 um, and the nets alternate by column.
 [power]
 mode = "func"
 from_ns = "burst_start_ns"
 to_ns = "burst_end_ns"
 sources.VDD = [
-    ["M9", 20.5, 35.0], ["M9", 24.5, 35.0], ["M9", 28.5, 35.0], ["M9", 32.5, 35.0],
-    ["M9", 20.5, 85.0], ["M9", 24.5, 85.0], ["M9", 28.5, 85.0], ["M9", 32.5, 85.0],
-    ["M9", 20.5, 135.0], ["M9", 24.5, 135.0], ["M9", 28.5, 135.0], ["M9", 32.5, 135.0],
-    ["M9", 20.5, 185.0], ["M9", 24.5, 185.0], ["M9", 28.5, 185.0], ["M9", 32.5, 185.0],
-    ["M9", 20.5, 235.0], ["M9", 24.5, 235.0], ["M9", 28.5, 235.0], ["M9", 32.5, 235.0],
-    ["M9", 120.5, 35.0], ["M9", 124.5, 35.0], ["M9", 128.5, 35.0], ["M9", 132.5, 35.0],
-    ["M9", 120.5, 85.0], ["M9", 124.5, 85.0], ["M9", 128.5, 85.0], ["M9", 132.5, 85.0],
-    ["M9", 120.5, 135.0], ["M9", 124.5, 135.0], ["M9", 128.5, 135.0], ["M9", 132.5, 135.0],
-    ["M9", 120.5, 185.0], ["M9", 124.5, 185.0], ["M9", 128.5, 185.0], ["M9", 132.5, 185.0],
-    ["M9", 120.5, 235.0], ["M9", 124.5, 235.0], ["M9", 128.5, 235.0], ["M9", 132.5, 235.0],
-    ["M9", 220.5, 35.0], ["M9", 224.5, 35.0], ["M9", 228.5, 35.0], ["M9", 232.5, 35.0],
-    ["M9", 220.5, 85.0], ["M9", 224.5, 85.0], ["M9", 228.5, 85.0], ["M9", 232.5, 85.0],
-    ["M9", 220.5, 135.0], ["M9", 224.5, 135.0], ["M9", 228.5, 135.0], ["M9", 232.5, 135.0],
-    ["M9", 220.5, 185.0], ["M9", 224.5, 185.0], ["M9", 228.5, 185.0], ["M9", 232.5, 185.0],
-    ["M9", 220.5, 235.0], ["M9", 224.5, 235.0], ["M9", 228.5, 235.0], ["M9", 232.5, 235.0],
-    ["M9", 320.5, 35.0], ["M9", 324.5, 35.0], ["M9", 328.5, 35.0], ["M9", 332.5, 35.0],
-    ["M9", 320.5, 85.0], ["M9", 324.5, 85.0], ["M9", 328.5, 85.0], ["M9", 332.5, 85.0],
-    ["M9", 320.5, 135.0], ["M9", 324.5, 135.0], ["M9", 328.5, 135.0], ["M9", 332.5, 135.0],
-    ["M9", 320.5, 185.0], ["M9", 324.5, 185.0], ["M9", 328.5, 185.0], ["M9", 332.5, 185.0],
-    ["M9", 320.5, 235.0], ["M9", 324.5, 235.0], ["M9", 328.5, 235.0], ["M9", 332.5, 235.0],
+    ["M9", 69.7, 35.0], ["M9", 73.7, 35.0], ["M9", 77.7, 35.0], ["M9", 81.7, 35.0],
+    ["M9", 69.7, 85.0], ["M9", 73.7, 85.0], ["M9", 77.7, 85.0], ["M9", 81.7, 85.0],
+    ["M9", 69.7, 135.0], ["M9", 73.7, 135.0], ["M9", 77.7, 135.0], ["M9", 81.7, 135.0],
+    ["M9", 69.7, 185.0], ["M9", 73.7, 185.0], ["M9", 77.7, 185.0], ["M9", 81.7, 185.0],
+    ["M9", 69.7, 235.0], ["M9", 73.7, 235.0], ["M9", 77.7, 235.0], ["M9", 81.7, 235.0],
+    ["M9", 169.7, 35.0], ["M9", 173.7, 35.0], ["M9", 177.7, 35.0], ["M9", 181.7, 35.0],
+    ["M9", 169.7, 85.0], ["M9", 173.7, 85.0], ["M9", 177.7, 85.0], ["M9", 181.7, 85.0],
+    ["M9", 169.7, 135.0], ["M9", 173.7, 135.0], ["M9", 177.7, 135.0], ["M9", 181.7, 135.0],
+    ["M9", 169.7, 185.0], ["M9", 173.7, 185.0], ["M9", 177.7, 185.0], ["M9", 181.7, 185.0],
+    ["M9", 169.7, 235.0], ["M9", 173.7, 235.0], ["M9", 177.7, 235.0], ["M9", 181.7, 235.0],
+    ["M9", 269.7, 35.0], ["M9", 273.7, 35.0], ["M9", 277.7, 35.0], ["M9", 281.7, 35.0],
+    ["M9", 269.7, 85.0], ["M9", 273.7, 85.0], ["M9", 277.7, 85.0], ["M9", 281.7, 85.0],
+    ["M9", 269.7, 135.0], ["M9", 273.7, 135.0], ["M9", 277.7, 135.0], ["M9", 281.7, 135.0],
+    ["M9", 269.7, 185.0], ["M9", 273.7, 185.0], ["M9", 277.7, 185.0], ["M9", 281.7, 185.0],
+    ["M9", 269.7, 235.0], ["M9", 273.7, 235.0], ["M9", 277.7, 235.0], ["M9", 281.7, 235.0],
+    ["M9", 369.7, 35.0], ["M9", 373.7, 35.0], ["M9", 377.7, 35.0], ["M9", 381.7, 35.0],
+    ["M9", 369.7, 85.0], ["M9", 373.7, 85.0], ["M9", 377.7, 85.0], ["M9", 381.7, 85.0],
+    ["M9", 369.7, 135.0], ["M9", 373.7, 135.0], ["M9", 377.7, 135.0], ["M9", 381.7, 135.0],
+    ["M9", 369.7, 185.0], ["M9", 373.7, 185.0], ["M9", 377.7, 185.0], ["M9", 381.7, 185.0],
+    ["M9", 369.7, 235.0], ["M9", 373.7, 235.0], ["M9", 377.7, 235.0], ["M9", 381.7, 235.0],
 ]
 sources.VSS = [
-    ["M9", 70.5, 35.0], ["M9", 74.5, 35.0], ["M9", 78.5, 35.0], ["M9", 82.5, 35.0],
-    ["M9", 70.5, 85.0], ["M9", 74.5, 85.0], ["M9", 78.5, 85.0], ["M9", 82.5, 85.0],
-    ["M9", 70.5, 135.0], ["M9", 74.5, 135.0], ["M9", 78.5, 135.0], ["M9", 82.5, 135.0],
-    ["M9", 70.5, 185.0], ["M9", 74.5, 185.0], ["M9", 78.5, 185.0], ["M9", 82.5, 185.0],
-    ["M9", 70.5, 235.0], ["M9", 74.5, 235.0], ["M9", 78.5, 235.0], ["M9", 82.5, 235.0],
-    ["M9", 170.5, 35.0], ["M9", 174.5, 35.0], ["M9", 178.5, 35.0], ["M9", 182.5, 35.0],
-    ["M9", 170.5, 85.0], ["M9", 174.5, 85.0], ["M9", 178.5, 85.0], ["M9", 182.5, 85.0],
-    ["M9", 170.5, 135.0], ["M9", 174.5, 135.0], ["M9", 178.5, 135.0], ["M9", 182.5, 135.0],
-    ["M9", 170.5, 185.0], ["M9", 174.5, 185.0], ["M9", 178.5, 185.0], ["M9", 182.5, 185.0],
-    ["M9", 170.5, 235.0], ["M9", 174.5, 235.0], ["M9", 178.5, 235.0], ["M9", 182.5, 235.0],
-    ["M9", 270.5, 35.0], ["M9", 274.5, 35.0], ["M9", 278.5, 35.0], ["M9", 282.5, 35.0],
-    ["M9", 270.5, 85.0], ["M9", 274.5, 85.0], ["M9", 278.5, 85.0], ["M9", 282.5, 85.0],
-    ["M9", 270.5, 135.0], ["M9", 274.5, 135.0], ["M9", 278.5, 135.0], ["M9", 282.5, 135.0],
-    ["M9", 270.5, 185.0], ["M9", 274.5, 185.0], ["M9", 278.5, 185.0], ["M9", 282.5, 185.0],
-    ["M9", 270.5, 235.0], ["M9", 274.5, 235.0], ["M9", 278.5, 235.0], ["M9", 282.5, 235.0],
-    ["M9", 370.5, 35.0], ["M9", 374.5, 35.0], ["M9", 378.5, 35.0], ["M9", 382.5, 35.0],
-    ["M9", 370.5, 85.0], ["M9", 374.5, 85.0], ["M9", 378.5, 85.0], ["M9", 382.5, 85.0],
-    ["M9", 370.5, 135.0], ["M9", 374.5, 135.0], ["M9", 378.5, 135.0], ["M9", 382.5, 135.0],
-    ["M9", 370.5, 185.0], ["M9", 374.5, 185.0], ["M9", 378.5, 185.0], ["M9", 382.5, 185.0],
-    ["M9", 370.5, 235.0], ["M9", 374.5, 235.0], ["M9", 378.5, 235.0], ["M9", 382.5, 235.0],
+    ["M9", 19.7, 35.0], ["M9", 23.7, 35.0], ["M9", 27.7, 35.0], ["M9", 31.7, 35.0],
+    ["M9", 19.7, 85.0], ["M9", 23.7, 85.0], ["M9", 27.7, 85.0], ["M9", 31.7, 85.0],
+    ["M9", 19.7, 135.0], ["M9", 23.7, 135.0], ["M9", 27.7, 135.0], ["M9", 31.7, 135.0],
+    ["M9", 19.7, 185.0], ["M9", 23.7, 185.0], ["M9", 27.7, 185.0], ["M9", 31.7, 185.0],
+    ["M9", 19.7, 235.0], ["M9", 23.7, 235.0], ["M9", 27.7, 235.0], ["M9", 31.7, 235.0],
+    ["M9", 119.7, 35.0], ["M9", 123.7, 35.0], ["M9", 127.7, 35.0], ["M9", 131.7, 35.0],
+    ["M9", 119.7, 85.0], ["M9", 123.7, 85.0], ["M9", 127.7, 85.0], ["M9", 131.7, 85.0],
+    ["M9", 119.7, 135.0], ["M9", 123.7, 135.0], ["M9", 127.7, 135.0], ["M9", 131.7, 135.0],
+    ["M9", 119.7, 185.0], ["M9", 123.7, 185.0], ["M9", 127.7, 185.0], ["M9", 131.7, 185.0],
+    ["M9", 119.7, 235.0], ["M9", 123.7, 235.0], ["M9", 127.7, 235.0], ["M9", 131.7, 235.0],
+    ["M9", 219.7, 35.0], ["M9", 223.7, 35.0], ["M9", 227.7, 35.0], ["M9", 231.7, 35.0],
+    ["M9", 219.7, 85.0], ["M9", 223.7, 85.0], ["M9", 227.7, 85.0], ["M9", 231.7, 85.0],
+    ["M9", 219.7, 135.0], ["M9", 223.7, 135.0], ["M9", 227.7, 135.0], ["M9", 231.7, 135.0],
+    ["M9", 219.7, 185.0], ["M9", 223.7, 185.0], ["M9", 227.7, 185.0], ["M9", 231.7, 185.0],
+    ["M9", 219.7, 235.0], ["M9", 223.7, 235.0], ["M9", 227.7, 235.0], ["M9", 231.7, 235.0],
+    ["M9", 319.7, 35.0], ["M9", 323.7, 35.0], ["M9", 327.7, 35.0], ["M9", 331.7, 35.0],
+    ["M9", 319.7, 85.0], ["M9", 323.7, 85.0], ["M9", 327.7, 85.0], ["M9", 331.7, 85.0],
+    ["M9", 319.7, 135.0], ["M9", 323.7, 135.0], ["M9", 327.7, 135.0], ["M9", 331.7, 135.0],
+    ["M9", 319.7, 185.0], ["M9", 323.7, 185.0], ["M9", 327.7, 185.0], ["M9", 331.7, 185.0],
+    ["M9", 319.7, 235.0], ["M9", 323.7, 235.0], ["M9", 327.7, 235.0], ["M9", 331.7, 235.0],
 ]
