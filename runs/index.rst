@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something has a record beside this table. Timing is at
 the SS corner with ideal clocks until a tree is built. Overflow and DRC count
-need global and detailed routing, which no run has reached yet. Area is the
+need global and detailed routing. Area is the
 standard-cell area without fill, and the top's figure leaves out the slices.
 Run r01 used the RTL of its commit with the flow scripts as committed in 382416c.
 Run r03's hold is the sign-off figure of the shift mode, and its layout was
@@ -12,7 +12,9 @@ Run r04's figures are the flow's own after extraction, in functional mode,
 because that layout had no sign-off run. Run r05's are sign-off's, over both
 modes and all corners, as are run r08's. Run r06 stopped at global routing, whose TNS is the
 sum over failing endpoints after repair, and run r09's row is its last
-attempt at that stage.
+attempt at that stage. Run r10's row is the top's first full sign-off run,
+over both modes and all corners, on the layout that the flow of commit
+79ec454 builds.
 
 The RTL was frozen at commit 288d3d8, with the slice's die at 196.938 x
 91.530 um (core 194.778 x 89.370 um) and the top's at 403.000 x 270.000 um
@@ -32,6 +34,7 @@ r06     top     8bd9ee7   groute  -101.0     -2,678     n/a        0          n/
 r07     top     b7bc376   groute  -26.3      -109       n/a        0          n/a     n/a
 r08     slice   73114d1   final   12.7       0          6.4        0          0       3,494
 r09     top     288d3d8   groute  -7.3       -16        6.6        0          n/a     n/a
+r10     top     79ec454   final   -17.6      -47        -68.6      0          0       7,208
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 
 .. toctree::
@@ -45,3 +48,4 @@ r09     top     288d3d8   groute  -7.3       -16        6.6        0          n/
    r07_top_tree
    r08_slice_grid
    r09_top_route
+   r10_top_signoff
