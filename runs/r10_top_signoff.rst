@@ -1,5 +1,5 @@
-r10: the top routed, streamed and signed off
-=============================================
+r10: the top routed, streamed and through sign-off
+==================================================
 
 Run r10 takes the frozen RTL with the slice of run r08 through detailed
 routing, the ECO stage, the GDS and a full sign-off run of the top, all by
@@ -12,7 +12,8 @@ Table SRAMs on the track grid
 The table SRAMs now stand on a 0.432 um grid in x and a 2.16 um grid in y
 (commit fbabb18), which puts their M4 pins on the M4 tracks. Placement, the
 tree and global routing gave the same figures as the scratch trial of run
-r09 had, to the tenth of a picosecond:
+r09 had, to the tenth of a picosecond. The figures are the flow's own, at the
+SS corner for setup:
 
 ========================== ============ ============ ===============
 Stage                      Setup (ps)   Hold (ps)    Note
@@ -27,7 +28,7 @@ final, after the ECO       +31.3        +5.0         82 hold buffers
 Detailed routing then ran to the end without a pin access error. The first
 pass left 16,236 violations, mostly ``eolKeepOut`` and short on M2, and the
 sixth pass left none. It took 87 minutes on eight threads (10.0 CPU hours)
-and laid 444,079 um of wire, 58% of it on M2 and M3.
+and laid 444,079 um of wire, 55% of it on M2 and M3.
 
 The ECO stage
 -------------
@@ -40,8 +41,10 @@ and routed every signal wire again. Three faults stopped or spoiled it:
 - With four threads the full reroute would have taken some 2.5 hours. The
   ECO stage now takes the route stage's ``route_threads`` (commit 0fb2da4).
   The slice sets none and keeps four. Its ECO stage was run again in a
-  scratch folder with this script, and its final database, netlist and DEF
-  came out byte-identical to run r08's.
+  scratch folder with the script of that commit, and its final database,
+  netlist and DEF came out byte-identical to run r08's. The two later
+  changes to the stage act only on congestion and on nets named like an
+  instance, and the slice's database has neither.
 - The incremental global route after the repair stopped the stage::
 
       [ERROR GRT-0116] Global routing finished with congestion.
