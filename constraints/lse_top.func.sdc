@@ -57,10 +57,13 @@ set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
 # register. The slices' timing views keep their scan inputs' arcs all the same, which
 # would time a dead path from scan_in into a slice. The equivalence of the final
 # netlist with the RTL, in which scan_in is unread, holds with scan_en at 0. Before
-# the chains are stitched scan_in drives nothing, and the exception is left out.
+# the chains are stitched scan_in drives nothing, and the exceptions are left out.
+# The chains that start in the ring clock's flops cross from the core clock's port
+# timing, and a crossing needs a bound. One ring period, the capture clock's, serves.
 set scan_inputs [get_ports {scan_in[*]}]
 if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]] > 0} {
-    set_false_path -from $scan_inputs
+    set_false_path -from $scan_inputs -to [get_clocks clk]
+    set_max_delay $ring_period -ignore_clock_latency -from $scan_inputs -to [get_clocks ring_clk]
 }
 
 # raw resets

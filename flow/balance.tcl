@@ -49,15 +49,48 @@ foreach entry $blocks {
 # wire slows the tree while the registers' arrival is measured.
 set units [$block getDbUnitsPerMicron]
 set repeater_span 80.0
+
+proc port_place {net} {
+    global block units offset
+    set port_box [[$block findBTerm [$net getName]] getBBox]
+    return [list [expr {double([$port_box xCenter]) / $units}] \
+        [expr {double([$port_box yCenter]) / $units + $offset}]]
+}
+
+# The tree builder puts each root buffer among its sinks, up to 290 um from the
+# port, and the port's driver then reached the far root with a slew of 0.35 ns at
+# SS, over the limit of 0.32 ns. The roots are fed by repeaters as well.
+foreach {pin net} $block_clocks {
+    if {[info exists fed($net)]} continue
+    set fed($net) 1
+    lassign [port_place $net] port_x port_y
+    foreach root [$net getITerms] {
+        if {![$root isInputSignal]} continue
+        lassign [[$root getInst] getLocation] x y
+        set length [expr {(abs($x / double($units) - $port_x) + abs($y / double($units) - $port_y))}]
+        set repeaters [expr {max(1, int(ceil($length / $repeater_span)))}]
+        for {set index 0} {$index < $repeaters} {incr index} {
+            set along [expr {$length * $index / $repeaters}]
+            set rise [expr {abs($y / double($units) - $port_y)}]
+            if {$along <= $rise} {
+                add_buffer $root $root_buffer $port_x [expr {$port_y + $along}]
+            } else {
+                set step [expr {$along - $rise}]
+                add_buffer $root $root_buffer \
+                    [expr {$port_x + ($x / double($units) > $port_x ? $step : -$step)}] \
+                    [expr {$y / double($units)}]
+            }
+        }
+    }
+}
+
 foreach {pin net} $block_clocks {
     set open_net [$pin getNet]
     $pin disconnect
     odb::dbNet_destroy $open_net
     $pin connect $net
 
-    set port_box [[$block findBTerm [$net getName]] getBBox]
-    set port_x [expr {double([$port_box xCenter]) / $units}]
-    set port_y [expr {double([$port_box yCenter]) / $units + $offset}]
+    lassign [port_place $net] port_x port_y
     set inst [$pin getInst]
     set pin_box [$pin getBBox]
     set box [$inst getBBox]

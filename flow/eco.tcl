@@ -9,8 +9,29 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-# extracted timing
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+# A Verilog module keeps nets and instances in one name space, and the top's clock
+# balance buffers drive nets of their own names, which the gate-level build refuses.
+# The parasitics that this stage writes and reads back would also put such a net's
+# wire on the buffer's pins.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
+
+# Extraction annotates no corner when several are defined, and the timer then runs
+# on pin loads alone (+31.3 ps at the top where sign-off read -17.6 ps). The
+# parasitics are written and read back into each corner.
+proc extracted_timing {name} {
+    global kit out
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $out/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/$name.spef
+    }
+}
+
+extracted_timing 6_eco_before
 report_stage 6_eco_before
 
 # In shift both clock pins take one tester clock, so hold between clk and ring_clk
@@ -19,6 +40,9 @@ proc shift_constraints {} {
     global root design
     unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    # In shift the resets are plain inputs. The functional bound on them would read
+    # the shift input delay against one core period and stop their hold repair.
+    unset_path_exceptions -from [get_ports -quiet {rst_n ring_rst_n}]
     read_sdc $root/constraints/$design.shift.sdc
 }
 
@@ -28,15 +52,23 @@ proc worst {side} {
 
 set setup [worst max]
 set hold [worst min]
+set slews [sta::max_slew_violation_count]
 shift_constraints
 set shift_hold [worst min]
 read_constraints
-puts [format "eco: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup $hold $shift_hold]
+puts [format "eco: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew violations" \
+    $setup $hold $shift_hold $slews]
 
-if {min($setup, $hold, $shift_hold) < 0} {
+if {min($setup, $hold, $shift_hold) < 0 || $slews > 0} {
     remove_fillers
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
+
+    # The test mode port is held in both modes, and the repair leaves a held net alone.
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports test_mode]
+
     if {$setup < 0} {
         repair_timing -setup -setup_margin 0 -repair_tns 100
     }
@@ -77,18 +109,9 @@ if {min($setup, $hold, $shift_hold) < 0} {
     check_placement -verbose
 }
 
-# A Verilog module keeps nets and instances in one name space, and the top's clock
-# balance buffers drive nets of their own names, which the gate-level build refuses.
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-    }
-}
-
 # final views
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells [concat [fill_cells] $tap_cell] $out/6_final.v
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/6_final.spef
+extracted_timing 6_final
 report_stage 6_final

@@ -53,14 +53,17 @@ set grid_top_layer M9
 set sram_gate_delay 70.0
 
 # routing
-# Detailed routing of the top is the longest stage, so it takes eight threads.
-set route_threads 8
+# Detailed routing of the top is the longest stage, so it takes twelve threads.
+set route_threads 12
 # The top's misses at global route lie in two RTL paths, the hash index after the
 # closing flag (-51.6 ps) and the export gate's enable from exp_tready (-38.0 ps),
 # which the repair can't reach. The top is routed with them, to find the layout's
 # own misses, and the slice's setup came out 23 ps better at sign-off than at global
 # route (-7.3 ps to +15.6 ps in run r05).
 set route_setup_limit -60.0
+# Extraction of the routed top read setup 9.5 ps below the global-route estimate
+# (-7.1 to -16.6 ps in run r10), so the repair at global route aims above zero.
+set grt_setup_margin 15.0
 set min_layer M2
 set max_layer M7
 
