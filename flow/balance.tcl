@@ -64,19 +64,19 @@ foreach {pin net} $block_clocks {
     if {[info exists fed($net)]} continue
     set fed($net) 1
     lassign [port_place $net] port_x port_y
-    foreach root [$net getITerms] {
-        if {![$root isInputSignal]} continue
-        lassign [[$root getInst] getLocation] x y
+    foreach tree_root [$net getITerms] {
+        if {![$tree_root isInputSignal]} continue
+        lassign [[$tree_root getInst] getLocation] x y
         set length [expr {(abs($x / double($units) - $port_x) + abs($y / double($units) - $port_y))}]
         set repeaters [expr {max(1, int(ceil($length / $repeater_span)))}]
         for {set index 0} {$index < $repeaters} {incr index} {
             set along [expr {$length * $index / $repeaters}]
             set rise [expr {abs($y / double($units) - $port_y)}]
             if {$along <= $rise} {
-                add_buffer $root $root_buffer $port_x [expr {$port_y + $along}]
+                add_buffer $tree_root $root_buffer $port_x [expr {$port_y + $along}]
             } else {
                 set step [expr {$along - $rise}]
-                add_buffer $root $root_buffer \
+                add_buffer $tree_root $root_buffer \
                     [expr {$port_x + ($x / double($units) > $port_x ? $step : -$step)}] \
                     [expr {$y / double($units)}]
             }
