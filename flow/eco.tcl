@@ -69,9 +69,9 @@ if {min($setup, $hold, $shift_hold) < 0 || $slews > 0} {
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports test_mode]
 
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin 0 -repair_tns 100
-    }
+    # The repair estimates the nets that it changes before they are routed, so it
+    # aims a little above zero.
+    repair_timing -setup -setup_margin 5 -repair_tns 100
     # Half the flow's margin: at the full margin the slice took 1,289 buffers in one
     # round and global routing ended congested.
     set eco_hold_margin [expr {$hold_margin / 2}]
