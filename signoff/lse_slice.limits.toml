@@ -34,3 +34,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# the outline at RTL freeze, 196.938 x 91.530 um, from 53% utilization on the final layout
+[[goal]]
+figure = "die_area_um2"
+max = 18026

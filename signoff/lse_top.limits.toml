@@ -87,3 +87,8 @@ min = 0.99
 [[goal]]
 figure = "bench_sample_rate"
 min = 0.99
+
+# the outline at RTL freeze, 403 x 270 um: four slices, a 9 um channel in each row and the spine, about 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 108810
