@@ -14,7 +14,8 @@ modes and all corners, as are run r08's. Run r06 stopped at global routing, whos
 sum over failing endpoints after repair, and run r09's row is its last
 attempt at that stage. Run r10's row is the top's first full sign-off run,
 over both modes and all corners, on the layout that the flow of commit
-79ec454 builds.
+79ec454 builds. Run r11's row is sign-off's too, with the commit of the sign-off
+run; its record gives the commits of the flow's stages.
 
 The RTL was frozen at commit 288d3d8, with the slice's die at 196.938 x
 91.530 um (core 194.778 x 89.370 um) and the top's at 403.000 x 270.000 um
@@ -35,6 +36,7 @@ r07     top     b7bc376   groute  -26.3      -109       n/a        0          n/
 r08     slice   73114d1   final   12.7       0          6.4        0          0       3,494
 r09     top     288d3d8   groute  -7.3       -16        6.6        0          n/a     n/a
 r10     top     79ec454   final   -17.6      -47        -68.6      0          0       7,208
+r11     top     be8f845   final   1.1        0          -2.6       0          0       7,193
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 
 .. toctree::
@@ -49,3 +51,4 @@ r10     top     79ec454   final   -17.6      -47        -68.6      0          0 
    r08_slice_grid
    r09_top_route
    r10_top_signoff
+   r11_top_extracted
