@@ -107,16 +107,16 @@ power         52.6 mW                            157.4 mW
 
 The one hold miss is the path from the ``scan_in[1]`` port into
 ``u_pipe.stash_entries[9]/SI``, -2.6 ps at FF, -2.2 ps at SS and -1.0 ps at
-TT. The ECO stage's own timing had read at least +5.0 ps there. The port's
-timing counts from the register that sign-off's helper ``at_mean_arrival``
-picks as nearest the mean clock arrival, and that pick moves between
-sessions. Timed again at FF alone with sign-off's parasitics, the helper
-picked ``u_pipe.c_op[48]`` with the kit's Liberty (-10.1 ps), and a gated
-register of the export block with sign-off's copies of the sequential
-Liberty, in which clock gates pass the clock (-8.3 ps). Sign-off picked
+TT. The ECO stage's own timing had read at least +5.0 ps there. The SDC
+times the port from the register nearest the mean clock arrival, and which
+register that is moves between sessions. Timed again at FF alone with
+sign-off's parasitics, the reference was ``u_pipe.c_op[48]`` with the
+kit's Liberty (-10.1 ps), and a gated register of the export block with
+sign-off's copies of the sequential Liberty, in which clock gates pass the
+clock (-8.3 ps). Sign-off's reference was
 ``u_pipe.u_ingress.port_key[148]`` (-2.6 ps). The ECO's hold margin of 5 ps
 did not cover that spread. Which difference between the sessions moves the
-pick has not been isolated.
+reference has not been isolated.
 
 The drop did not grow with the layout. Run r10's sign-off counted the slices
 with no power, because the slice's own run was being redone when the top's
