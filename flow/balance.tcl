@@ -57,6 +57,26 @@ proc port_place {net} {
         [expr {double([$port_box yCenter]) / $units + $offset}]]
 }
 
+# repeaters from the port up, then across to the end, and their count
+proc feed_from_port {pin port_x port_y end_x end_y} {
+    global repeater_span root_buffer
+    set rise [expr {abs($end_y - $port_y)}]
+    set length [expr {$rise + abs($end_x - $port_x)}]
+    set repeaters [expr {max(1, int(ceil($length / $repeater_span)))}]
+    for {set index 0} {$index < $repeaters} {incr index} {
+        set along [expr {$length * $index / $repeaters}]
+        if {$along <= $rise} {
+            set x $port_x
+            set y [expr {$port_y + ($end_y > $port_y ? $along : -$along)}]
+        } else {
+            set x [expr {$port_x + ($end_x > $port_x ? 1 : -1) * ($along - $rise)}]
+            set y $end_y
+        }
+        add_buffer $pin $root_buffer $x $y
+    }
+    return $repeaters
+}
+
 # The tree builder puts each root buffer among its sinks, up to 290 um from the
 # port, and the port's driver then reached the far root with a slew of 0.35 ns at
 # SS, over the limit of 0.32 ns. The roots are fed by repeaters as well.
@@ -67,20 +87,7 @@ foreach {pin net} $block_clocks {
     foreach tree_root [$net getITerms] {
         if {![$tree_root isInputSignal]} continue
         lassign [[$tree_root getInst] getLocation] x y
-        set length [expr {(abs($x / double($units) - $port_x) + abs($y / double($units) - $port_y))}]
-        set repeaters [expr {max(1, int(ceil($length / $repeater_span)))}]
-        for {set index 0} {$index < $repeaters} {incr index} {
-            set along [expr {$length * $index / $repeaters}]
-            set rise [expr {abs($y / double($units) - $port_y)}]
-            if {$along <= $rise} {
-                add_buffer $tree_root $root_buffer $port_x [expr {$port_y + $along}]
-            } else {
-                set step [expr {$along - $rise}]
-                add_buffer $tree_root $root_buffer \
-                    [expr {$port_x + ($x / double($units) > $port_x ? $step : -$step)}] \
-                    [expr {$y / double($units)}]
-            }
-        }
+        feed_from_port $tree_root $port_x $port_y [expr {$x / double($units)}] [expr {$y / double($units)}]
     }
 }
 
@@ -101,22 +108,7 @@ foreach {pin net} $block_clocks {
         set end_y [expr {double([$box yMax]) / $units + $offset}]
     }
     dict set places $pin [list $end_x $end_y]
-
-    set rise [expr {abs($end_y - $port_y)}]
-    set length [expr {$rise + abs($end_x - $port_x)}]
-    set repeaters [expr {max(1, int(ceil($length / $repeater_span)))}]
-    for {set index 0} {$index < $repeaters} {incr index} {
-        set along [expr {$length * $index / $repeaters}]
-        if {$along <= $rise} {
-            set x $port_x
-            set y [expr {$port_y + ($end_y > $port_y ? $along : -$along)}]
-        } else {
-            set x [expr {$port_x + ($end_x > $port_x ? 1 : -1) * ($along - $rise)}]
-            set y $end_y
-        }
-        add_buffer $pin $root_buffer $x $y
-    }
-    dict set counts $pin $repeaters
+    dict set counts $pin [feed_from_port $pin $port_x $port_y $end_x $end_y]
     dict set steps $pin 0.0
 }
 estimate_parasitics -placement

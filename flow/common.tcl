@@ -53,6 +53,25 @@ proc read_constraints {} {
     }
 }
 
+# In shift both clock pins take one tester clock, so hold between clk and ring_clk
+# is timed under the shift constraints, read over the functional ones.
+proc shift_constraints {} {
+    global root design
+    unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    # In shift the resets are plain inputs. The functional bound on them would read
+    # the shift input delay against one core period and stop their hold repair.
+    unset_path_exceptions -from [get_ports -quiet {rst_n ring_rst_n}]
+    read_sdc $root/constraints/$design.shift.sdc
+}
+
+# The test mode port is held in both modes, and the repair leaves a held net alone.
+proc repair_design_with_test_mode {margin} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $margin -cap_margin $margin
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 proc set_parasitics_model {} {
     source $::kit/setRC.tcl
     # clock nets are routed on M5 and above, not at the platform's average clock RC

@@ -97,10 +97,7 @@ unset_case_analysis [get_ports scan_en]
 
 # repair at both corners
 estimate_parasitics -placement
-# The test mode port is held in both modes, and the repair leaves a held net alone.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
+repair_design_with_test_mode 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
@@ -108,12 +105,7 @@ repair_timing -hold -hold_margin $hold_margin
 # In shift both clock pins take one tester clock, so the paths between clk and
 # ring_clk, which the functional constraints leave without hold, are repaired under
 # the shift constraints too.
-unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# In shift the resets are plain inputs. The functional bound on them would read
-# the shift input delay against one core period and stop their hold repair.
-unset_path_exceptions -from [get_ports -quiet {rst_n ring_rst_n}]
-read_sdc $root/constraints/$design.shift.sdc
+shift_constraints
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

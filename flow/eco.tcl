@@ -46,18 +46,6 @@ write_views
 extracted_timing 6_eco_before
 report_stage 6_eco_before
 
-# In shift both clock pins take one tester clock, so hold between clk and ring_clk
-# is timed under the shift constraints.
-proc shift_constraints {} {
-    global root design
-    unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-    unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-    # In shift the resets are plain inputs. The functional bound on them would read
-    # the shift input delay against one core period and stop their hold repair.
-    unset_path_exceptions -from [get_ports -quiet {rst_n ring_rst_n}]
-    read_sdc $root/constraints/$design.shift.sdc
-}
-
 proc worst {side} {
     sta::time_sta_ui [sta::worst_slack_cmd $side]
 }
@@ -75,11 +63,7 @@ if {min($setup, $hold, $shift_hold) < 0 || $slews > 0} {
     remove_fillers
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
-
-    # The test mode port is held in both modes, and the repair leaves a held net alone.
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 10 -cap_margin 10
-    set_case_analysis 0 [get_ports test_mode]
+    repair_design_with_test_mode 10
 
     # The repair estimates the nets that it changes before they are routed, so it
     # aims a little above zero.
@@ -120,7 +104,8 @@ if {min($setup, $hold, $shift_hold) < 0 || $slews > 0} {
     global_connect
     check_placement -verbose
     write_views
+    extracted_timing 6_final
+} else {
+    file copy -force $out/6_eco_before.spef $out/6_final.spef
 }
-
-extracted_timing 6_final
 report_stage 6_final

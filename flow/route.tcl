@@ -23,21 +23,13 @@ report_stage 5_global_route_before_repair
 # extracted slack has come out below the global-route estimate.
 set route_hold_margin [expr {[info exists grt_hold_margin] ? $grt_hold_margin : $hold_margin}]
 unset_case_analysis [get_ports scan_en]
-# The test mode port is held in both modes, and the repair leaves a held net alone.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
+repair_design_with_test_mode 20
 set route_setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : $setup_margin}]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
 
 # shift hold, as in the clock tree stage
-unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# In shift the resets are plain inputs. The functional bound on them would read
-# the shift input delay against one core period and stop their hold repair.
-unset_path_exceptions -from [get_ports -quiet {rst_n ring_rst_n}]
-read_sdc $root/constraints/$design.shift.sdc
+shift_constraints
 repair_timing -hold -hold_margin $route_hold_margin
 
 global_route -start_incremental
