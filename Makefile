@@ -85,11 +85,13 @@ $(SLICE)/5_route.odb: $(SLICE)/route.inputs
 	$(call run_openroad,lse_slice,flow/route.tcl)
 
 # the last misses are repaired on the routed database
-$(SLICE)/eco.inputs: $(SLICE)/5_route.odb flow/eco.tcl flow/vt_swap.tcl flow/trim_feeds.tcl flow/vt_apply.tcl $(COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) FORCE
+$(SLICE)/eco.inputs: $(SLICE)/5_route.odb flow/eco.tcl flow/vt_swap.tcl flow/trim_feeds.tcl flow/vt_apply.tcl flow/port_shift.tcl flow/flat_means.tcl $(COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) FORCE
 	$(inputs)
 $(SLICE)/6_final.odb: $(SLICE)/eco.inputs
 	$(call run_openroad,lse_slice,flow/eco.tcl)
 	$(call run_openroad,lse_slice,flow/vt_apply.tcl)
+# its netlist and parasitics, which the top's ECO stage times flat
+$(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb ;
 
 $(SLICE)/gds.inputs: $(SLICE)/6_final.odb flow/gds.tcl flow/def_ends.py flow/platform.tcl $(SLICE_SETTINGS) FORCE
 	$(inputs)
@@ -141,7 +143,7 @@ $(TOP)/5_route.odb: $(TOP)/route.inputs
 	$(call run_openroad,lse_top,flow/route.tcl)
 
 # the last misses are repaired on the routed database
-$(TOP)/eco.inputs: $(TOP)/5_route.odb flow/eco.tcl flow/vt_swap.tcl flow/trim_feeds.tcl flow/vt_apply.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/eco.inputs: $(TOP)/5_route.odb $(SLICE)/6_final.v $(SLICE)/6_final.spef flow/eco.tcl flow/vt_swap.tcl flow/trim_feeds.tcl flow/vt_apply.tcl flow/port_shift.tcl flow/flat_means.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(inputs)
 $(TOP)/6_final.odb: $(TOP)/eco.inputs
 	$(call run_openroad,lse_top,flow/eco.tcl)

@@ -46,6 +46,18 @@ write_views
 extracted_timing 6_eco_before
 report_stage 6_eco_before
 
+# Port paths are repaired against flat timing's reference as well (port_shift.tcl).
+if {$block_masters ne ""} {
+    source $flow_dir/port_shift.tcl
+    set slice_folder [file dirname [dict get [lindex $blocks 0] gds]]
+    port_shift::set_moves [port_shift::measure $out $out/6_final.v $out/6_eco_before.spef \
+        $slice_folder/6_final.v $slice_folder/6_final.spef $root/constraints/$design.func.sdc] \
+        $out/6_eco.port_shift.txt
+    port_shift::install
+    set port_shift::active 1
+    read_constraints
+}
+
 # The blocks' clock feeds, on the routed parasitics. The changes are made once the
 # incremental global route has begun, so that it routes the nets they touch: made
 # before, the new net of a trim buffer got no route (run r17, an open in sign-off).
@@ -143,6 +155,11 @@ if {min($setup, $hold, $shift_hold) < 0 || $slews > 0 || $trims > 0} {
     extracted_timing 6_final
 } else {
     file copy -force $out/6_eco_before.spef $out/6_final.spef
+}
+# the SDC as written from here on
+if {$block_masters ne ""} {
+    set port_shift::active 0
+    read_constraints
 }
 
 # Vt swaps on the register paths still short, which change no wire. Extraction has
