@@ -53,6 +53,14 @@ plusargs = ["+test=bist_fault +stuck=table5 +expect_fail=table5",
             "+test=bist_fault +stuck=slice1.bank5 +expect_fail=slice1.bank5",
             "+test=saturate"]
 
+# The slice on its own ports: a marker one cycle behind a bank update, and markers that meet a running
+# drain, which the top never sends.
+[[extra_bench]]
+top = "lse_slice_tb"
+files = ["tb/lse_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=drain_start", "+test=drain_wait"]
+
 # The outside of every port keeps 60% of its clock's period, registered at both ends.
 [[timing.port]]
 name = "*"
