@@ -2,6 +2,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -167,7 +168,10 @@ def main():
     # as a block of its own, which took a trial top from eight minutes to three.
     started = time.time()
     models = cell_models(paths["out"])
+    # Verilator's hierarchical build of the top recursed without end in a folder
+    # that was up to date with the same netlists, so every build starts empty.
     build = os.path.join(out, "obj_scan_shift")
+    shutil.rmtree(build, ignore_errors=True)
     command = ["verilator", "--binary", "-j", "3", "--threads", "1", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "--top-module", "scan_shift_tb", f"-GCHAINS={len(lengths)}", "--Mdir", build, "-o", "scan_shift"]
