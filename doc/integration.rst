@@ -18,8 +18,8 @@ Hand-off views
 writes them elsewhere). The layouts must be built first, by ``make gds-top``,
 because the target only reads them and never restarts a layout stage. The top's
 views are timed on the slice's views of the same hand-off. The target ends with
-``make check-handoff``, which is described below. On the layouts of run r17
-the target built every view of both levels in 9 minutes, and the check
+``make check-handoff``, which is described below. On the layouts of run r18
+the target built every view of both levels in 11 minutes, and the check
 passed.
 
 .. list-table::
@@ -139,38 +139,41 @@ the same tester clock. Both clock pins of a slice are fed to one target, the
 core tree's mean arrival less the slice's own insertion delay, because the
 slice's own sign-off times its two pins alike. After routing, the ECO stage
 trims the feeds of a slice whose two pins stand more than 12 ps apart by one
-delay buffer. The figures are from the layout of run r17, by
+delay buffer. The figures are from the layout of run r18, by
 ``make clock-trees``, from the clock port to the register's clock pin, at SS
 with FF in parentheses.
 
 ================================ =================== =================== ===================
 Tree                             First register      Mean                Last register
 ================================ =================== =================== ===================
-``clk``, 7,738 registers         393.5 (242.2) ps    425.5 (262.4) ps    457.9 (283.3) ps
-``ring_clk``, 520 registers      362.5 (220.8) ps    407.9 (259.0) ps    461.3 (299.3) ps
+``clk``, 7,738 registers         393.5 (242.2) ps    425.3 (262.2) ps    456.9 (282.8) ps
+``ring_clk``, 520 registers      362.3 (220.9) ps    408.3 (259.4) ps    461.3 (300.9) ps
 ``clk`` inside a slice           219.5 (129.0) ps    229.4 (135.1) ps    238.9 (144.1) ps
 ``ring_clk`` inside a slice      82.1 (47.3) ps      83.3 (48.3) ps      88.0 (50.6) ps
 ================================ =================== =================== ===================
 
 In shift the timer leaves out the 2,584 registers behind clock gates, and the
-``clk`` mean of the other 5,154 is 417.4 (257.3) ps. The slice's figures count
+``clk`` mean of the other 5,154 is 417.2 (257.2) ps. The slice's figures count
 from its own clock pin with a ``BUFx4_ASAP7_75t_R`` driving it. The slice's
 timing views give 199.6 ps for ``clk`` and 70.7 ps for ``ring_clk`` at SS,
-without a driving cell, and the top's feeds are aimed with those figures, so a
-slice's registers arrive some 30 ps after the top's on top of any error of its
-feed. At the top the slices' clock pins are reached at the times below.
+without a driving cell, and the top's feeds are aimed with those figures.
+Inside the top each slice's registers arrive 202.5 to 205.7 ps after its
+``clk`` pin at SS, close to the views' figure. Routing left the pins 7 to 47 ps
+late of their target, and the feeds of u_slice0 and u_slice1 have repeaters
+only, so the slices' core registers arrive 14 to 52 ps after the top's mean.
+At the top the slices' clock pins are reached at the times below.
 
 ========== ================== ==================
 Slice      ``clk`` pin        ``ring_clk`` pin
 ========== ================== ==================
-u_slice0   243.1 (158.5) ps   246.8 (158.5) ps
-u_slice1   272.2 (173.9) ps   269.4 (172.2) ps
-u_slice2   238.4 (147.1) ps   241.5 (154.7) ps
-u_slice3   233.9 (143.1) ps   223.6 (140.7) ps
+u_slice0   243.0 (158.5) ps   246.7 (158.4) ps
+u_slice1   272.3 (174.0) ps   269.4 (172.2) ps
+u_slice2   238.4 (147.0) ps   241.5 (154.6) ps
+u_slice3   234.3 (143.6) ps   223.5 (140.7) ps
 ========== ================== ==================
 
 The target of every pin was 226.1 ps at SS on the routed parasitics. The two
-pins of a slice stand within 10.3 ps of each other at SS and 7.6 ps at FF. The
+pins of a slice stand within 10.8 ps of each other at SS and 7.6 ps at FF. The
 block was timed in shift with the tester clock at both ports at the same time,
 so any skew between the two ports in shift must be allowed for at the chip.
 
@@ -274,11 +277,11 @@ chip grid is needed over the block.
 
 .. include:: bumps_lse_top.rst
 
-In the layout of run r17 every one of sign-off's 160 source points lies on an
+In the layout of run r18 every one of sign-off's 160 source points lies on an
 M9 strap of its net (``make check-bumps``).
 
 Static drop at 1.25 times peak power, for each slice placement and rail, as
-``make ir-placements`` reads it on run r17. Peak power is the closing burst of
+``make ir-placements`` reads it on run r18. Peak power is the closing burst of
 the workload run, with an event in every cycle, each one pairing, while the
 drain runs: 157.15 mW for the block in sign-off, of which each slice draws
 26.08 mW and the top's own logic and table SRAMs 52.83 mW. The check scales
@@ -302,7 +305,7 @@ u_slice3   VSS   0.943%       0.394%        1.337%   3.0%
 
 At 1.0 times peak, sign-off reads 1.38% on VDD and 1.58% on VSS for the whole
 block (limit 1.8%), and 0.32% on VDD and 0.31% on VSS inside the slice alone
-(limit 0.6%), in run r17. ``runs/r17_top_VDD.png`` and ``runs/r17_top_VSS.png``
+(limit 0.6%), in run r18. ``runs/r18_top_VDD.png`` and ``runs/r18_top_VSS.png``
 are the drop maps of that sign-off run (``make drop-maps``), each on a scale
 from no drop to its worst terminal.
 
@@ -310,7 +313,11 @@ Port budgets
 ------------
 
 The block is timed with the budgets below outside it, counted from the mean
-clock arrival at its port registers. Clock skew between the chip's tree at
+clock arrival at its port registers. The mean over every register of the
+block, the slices' included, lies 16.7 ps later for ``clk`` and 53.0 ps
+earlier for ``ring_clk`` at SS (12.1 and 35.1 ps at FF), in run r18. The port
+paths are closed against both references, so the budgets hold whichever of
+the two the chip's tree is balanced to. Clock skew between the chip's tree at
 the parser or the sink and the block's port registers must come out of the
 outside share. Port drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as
 5 fF.

@@ -23,7 +23,9 @@ Run r16 is ``make signoff`` from a clean checkout; its rows give the commit of
 its last restart and the figures of each level's sign-off in that run. Its
 top has no row, because its sign-off did not finish. Run r17 is
 ``make signoff`` from a clean checkout on another machine, with the rows of
-the same kind.
+the same kind. Run r18 continues in run r17's clone and build folder, whose
+tree and routing of the top stand; its rows give the commit and figures of its
+last ``make signoff``, on which the record and release runs were made.
 
 The RTL was frozen at commit 288d3d8, with the slice's die at 196.938 x
 91.530 um (core 194.778 x 89.370 um) and the top's at 403.000 x 270.000 um
@@ -50,6 +52,8 @@ r13     top     77604d6   final   4.3        0          2.9        0          0 
 r16     slice   0c41cb2   final   15.6       0          6.8        0          0       3,519
 r17     slice   e7cfb00   final   15.6       0          6.8        0          0       3,519
 r17     top     e7cfb00   final   3.7        0          3.8        0          0       7,278
+r18     slice   1506c23   final   15.6       0          6.8        0          0       3,519
+r18     top     1506c23   final   3.8        0          3.8        0          0       7,278
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 
 .. toctree::
@@ -68,3 +72,4 @@ r17     top     e7cfb00   final   3.7        0          3.8        0          0 
    r13_top_grid
    r16_clean_build
    r17_clean_build
+   r18_port_references

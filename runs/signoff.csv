@@ -40,16 +40,16 @@ lse_top,bench_one_latency_sample_rate,1
 lse_top,bench_one_slice_sample_rate,1
 lse_top,bench_queue_burst,24
 lse_top,bench_sample_rate,1
-lse_top,cell_area_um2,7278.02
+lse_top,cell_area_um2,7278.31
 lse_top,core_area_um2,107347
 lse_top,die_area_um2,108810
 lse_top,excepted_endpoints,922
 lse_top,exceptions,12
-lse_top,hold_slack_ns,0.003812
+lse_top,hold_slack_ns,0.003823
 lse_top,max_delays_ns,4.88889
 lse_top,period_ns,0.888889
 lse_top,power_mw,157.153
-lse_top,setup_slack_ns,0.003657
+lse_top,setup_slack_ns,0.003799
 lse_top,synth_cells,40717
 lse_top,timed_endpoints,35439
-lse_top,wire_length_um,445630
+lse_top,wire_length_um,445667
