@@ -4,7 +4,7 @@ r18: port paths repaired against both references, and every check passes
 Run r17 left flat timing failing on two port paths that the top's own sign-off
 passed: func setup -9.6 ps at SS from ``evt_data[119]`` and shift hold -26.6 ps
 at FF from ``ring_rst_n``. Run r18 closes them in the top's ECO stage and
-passes sign-off at both levels, every own check and the release runs.
+passes sign-off at both levels and every own check.
 
 Run r18 continues in the clone and build folder of run r17, which started
 from an empty ``build/``. Commit 1c60c24 changes only the ECO stage, so
@@ -32,16 +32,16 @@ timing holds the slices' too. On the final layout, by a session of
 ``flow/flat_means.tcl`` on sign-off's netlists and parasitics, at SS with FF
 in parentheses:
 
-=============== ============= ========================== ==========================
-Registers       Count         ``clk`` mean               ``ring_clk`` mean
-=============== ============= ========================== ==========================
-top             7,746 / 520   425.3 (262.3) ps           408.2 (259.4) ps
-u_slice0        3,549 / 200   445.5 (284.0) ps           322.2 (203.5) ps
-u_slice1        3,549 / 200   477.0 (299.0) ps           344.8 (217.2) ps
-u_slice2        3,549 / 200   443.0 (272.0) ps           317.0 (199.6) ps
-u_slice3        3,549 / 200   439.1 (268.6) ps           299.0 (185.7) ps
-all             21,942 / 1,320 442.0 (274.3) ps          355.4 (224.3) ps
-=============== ============= ========================== ==========================
+=============== ================ ======================== ========================
+Registers       Count            ``clk`` mean             ``ring_clk`` mean
+=============== ================ ======================== ========================
+top             7,746 / 520      425.3 (262.3) ps         408.2 (259.4) ps
+u_slice0        3,549 / 200      445.5 (284.0) ps         322.2 (203.5) ps
+u_slice1        3,549 / 200      477.0 (299.0) ps         344.8 (217.2) ps
+u_slice2        3,549 / 200      443.0 (272.0) ps         317.0 (199.6) ps
+u_slice3        3,549 / 200      439.1 (268.6) ps         299.0 (185.7) ps
+all             21,942 / 1,320   442.0 (274.3) ps         355.4 (224.3) ps
+=============== ================ ======================== ========================
 
 Flat timing therefore counts the ``clk`` ports from 16.7 ps later than the
 top's sign-off, and the ``ring_clk`` ports from 53.0 ps earlier (12.1 and
@@ -50,9 +50,9 @@ much hold. The slices' core registers are late because their pins are: on the
 routed parasitics the ``clk`` pins arrive 7 to 47 ps after their target of
 226.1 ps, the feeds of u_slice0 and u_slice1 have repeaters only, and in the
 flat netlist each slice's tree takes 202.5 to 205.7 ps from its pin, close to
-the 199.6 ps of its views. Run r17's record
-and the integration notes estimated 229.4 ps there, the figure of the slice's
-own session, whose port has the SDC's driving cell. The ring registers are
+the 199.6 ps of its views. Run r17's record and the integration notes
+estimated 229.4 ps there, the figure of the slice's own session, whose port
+has the SDC's driving cell. The ring registers are
 early because both pins of a slice take one target and the slice's ring tree
 is far shorter than its core tree (83.3 against 229.4 ps from its own port),
 while the top's ring tree is delayed to its core tree's mean.
