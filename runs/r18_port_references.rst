@@ -4,7 +4,7 @@ r18: port paths repaired against both references, and every check passes
 Run r17 left flat timing failing on two port paths that the top's own sign-off
 passed: func setup -9.6 ps at SS from ``evt_data[119]`` and shift hold -26.6 ps
 at FF from ``ring_rst_n``. Run r18 closes them in the top's ECO stage and
-passes sign-off at both levels and every own check.
+passes sign-off at both levels, every own check and the release runs.
 
 Run r18 continues in the clone and build folder of run r17, which started
 from an empty ``build/``. Commit 1c60c24 changes only the ECO stage, so
@@ -188,8 +188,7 @@ and wrote ``runs/signoff.csv``, and ``signoff run --release`` gave:
 .. code-block:: text
 
    SIGNOFF PASS lse_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The top's release run had not ended when this record was written.
+   SIGNOFF PASS lse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make handoff`` built the views of both levels in 11 minutes, beside the top's
 record and release runs, and ``check-handoff`` passed. ``runs/r18_top_VDD.png``
