@@ -23,6 +23,11 @@ builds that simulation in an empty folder every time, and ``make signoff`` at
 1506c23 again rebuilt no layout and ran both levels' sign-off and every own
 check. The record and release runs were made on that commit.
 
+The ECO figures below come from the ECO stage at 1c60c24, whose layout the
+later commits left as it was. The sign-off, own check and flat timing verdicts
+come from ``make signoff`` at 1506c23, and the per-path flat figures from
+sessions of ``scripts/flat_timing.tcl`` run by hand on the same layout.
+
 Cause
 -----
 
@@ -124,7 +129,19 @@ all, FF hold                  -26.6 ps       +3.8 ps        inside the top
 top to u_slice1, FF hold      +11.1 ps       +10.8 ps
 ============================= ============== ============== ======================
 
-Every group passes in both modes at both corners.
+Every group passes in both modes at both corners. From ``make signoff`` at
+1506c23:
+
+.. code-block:: text
+
+   func SS all: setup 2.9 ps hold 15.3 ps
+   func FF all: hold 3.8 ps
+   shift SS all: setup 1304.6 ps hold 15.3 ps
+   shift FF all: hold 3.8 ps
+   flat_timing: func SS passed in 125 s
+   flat_timing: func FF passed in 123 s
+   flat_timing: shift SS passed in 118 s
+   flat_timing: shift FF passed in 124 s
 
 Sign-off
 --------
