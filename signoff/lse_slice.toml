@@ -1,6 +1,12 @@
 include = "signoff/lse_slice.limits.toml"
 design = "designs/lse_slice.json"
 
+# peak power over the closing burst, about 20% below release 1.0's 26.08 mW, from the
+# registers that hold their value at peak and the clock buffers that feed them
+[[goal]]
+figure = "power_mw"
+max = 21.0
+
 [files]
 synth = "build/lse_slice/1_synth.v"
 odb = "build/lse_slice/6_final.odb"

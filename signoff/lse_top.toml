@@ -4,6 +4,12 @@ design = "designs/lse_top.json"
 # four slices and 120,000 cells take the tools about twice the default time
 patience = 2
 
+# peak power over the closing burst, four slices included, about 15% below release
+# 1.0's 157.15 mW; the table SRAMs still read in every cycle
+[[goal]]
+figure = "power_mw"
+max = 134.0
+
 [files]
 synth = "build/lse_top/1_synth.v"
 odb = "build/lse_top/6_final.odb"
