@@ -92,6 +92,11 @@ $(SLICE)/6_final.odb: $(SLICE)/eco.inputs
 	$(call run_openroad,lse_slice,flow/vt_apply.tcl)
 # its netlist and parasitics, which the top's ECO stage times flat
 $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb ;
+# The top's ECO stage hashes the parasitics without their *DATE line, so that a rerun
+# of the slice's ECO that gives the same wires leaves the top's ECO as it is.
+$(SLICE)/6_final.spef.sha1: $(SLICE)/6_final.spef
+	@grep -v '^\*DATE ' $< | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE)/gds.inputs: $(SLICE)/6_final.odb flow/gds.tcl flow/def_ends.py flow/platform.tcl $(SLICE_SETTINGS) FORCE
 	$(inputs)
@@ -143,7 +148,7 @@ $(TOP)/5_route.odb: $(TOP)/route.inputs
 	$(call run_openroad,lse_top,flow/route.tcl)
 
 # the last misses are repaired on the routed database
-$(TOP)/eco.inputs: $(TOP)/5_route.odb $(SLICE)/6_final.v $(SLICE)/6_final.spef flow/eco.tcl flow/vt_swap.tcl flow/trim_feeds.tcl flow/vt_apply.tcl flow/port_shift.tcl flow/flat_means.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/eco.inputs: $(TOP)/5_route.odb $(SLICE)/6_final.v $(SLICE)/6_final.spef.sha1 flow/eco.tcl flow/vt_swap.tcl flow/trim_feeds.tcl flow/vt_apply.tcl flow/port_shift.tcl flow/flat_means.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(inputs)
 $(TOP)/6_final.odb: $(TOP)/eco.inputs
 	$(call run_openroad,lse_top,flow/eco.tcl)
@@ -323,6 +328,31 @@ bist-fault-gates-fails:
 	grep -q "BIST_TABLE_FAIL 00000020, expected 00000010 for table4" $(GATE_FAULT)/expect_table4.txt
 
 .PHONY: bist-fault-gates bist-fault-gates-fails
+
+# power by group and by unit of each level, from its sign-off run
+POWER := $(BUILD)/power
+
+power-units:
+	mkdir -p $(POWER)
+	for level in lse_slice lse_top; do \
+	    $(PYTHON_EXE) scripts/power_units.py $(BUILD)/signoff/$$level > $(POWER)/$$level.rst || exit 1; \
+	done
+	cat $(POWER)/lse_slice.rst $(POWER)/lse_top.rst
+
+# the slice's sign-off outputs with one line of the instance table cut short
+power-units-fails:
+	rm -rf $(POWER)/bad && mkdir -p $(POWER)/bad/lse_slice/power
+	source=$$(realpath $(BUILD)/signoff/lse_slice); \
+	for entry in report.json layout activity power/power.log $$(cd $$source && echo power/macro*.lib); do \
+	    ln -s $$source/$$entry $(POWER)/bad/lse_slice/$$entry; \
+	done
+	sed '1000s/\t[^\t]*$$//' $(BUILD)/signoff/lse_slice/power/instances.tsv > $(POWER)/bad/lse_slice/power/instances.tsv
+	if $(PYTHON_EXE) scripts/power_units.py $(POWER)/bad/lse_slice > $(POWER)/bad/lse_slice.rst 2> $(POWER)/bad/lse_slice.log; then \
+	    echo "the power report passed an instance table with a line cut short"; exit 1; \
+	fi
+	grep 'instances.tsv line 1000: cannot parse' $(POWER)/bad/lse_slice.log
+
+.PHONY: power-units power-units-fails
 
 # flat timing across both levels, from each level's sign-off outputs, one session a
 # mode and corner with the two corners of a mode side by side

@@ -8,41 +8,16 @@ set offset 1.0
 
 # insert_buffer crashes on this database, so the chain is built in odb
 proc add_buffer {pin master_name x y} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set name [[$pin getInst] getName]_[[$pin getMTerm] getName]_balance
-    set index 0
-    while {[$block findInst ${name}_$index] ne "NULL"} {
-        incr index
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_$index]
-    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_$index]
-    $output setSigType CLOCK
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [add_clock_buffer [[$pin getInst] getName]_[[$pin getMTerm] getName]_balance $master_name \
+        [expr {round($x * $units)}] [expr {round($y * $units)}]] buffer output
     [$buffer findITerm A] connect [$pin getNet]
     [$buffer findITerm Y] connect $output
     $pin disconnect
     $pin connect $output
 }
 
-proc pin_arrival {name} {
-    sta::worst_slack_cmd max
-    set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
-    dict for {clock corners} $arrivals {
-        return [sta::time_sta_ui [dict get $corners slow]]
-    }
-    error "no clock reaches $name"
-}
-
-set inside {}
-foreach entry $blocks {
-    set file [open [dict get $entry latency]]
-    foreach {clock latency} [read $file] {
-        dict set inside [dict get $entry name] $clock $latency
-    }
-    close $file
-}
+set inside [block_latencies]
 
 # Repeaters first. Each pin is fed from its clock port along the channel between the
 # lower slices and then the spine, with a BUFx12 every repeater_span, so that no long
@@ -139,7 +114,7 @@ proc arrivals {} {
     upvar block_clocks block_clocks
     set found {}
     foreach {pin net} $block_clocks {
-        dict set found $pin [pin_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        dict set found $pin [clock_arrival_at $pin]
     }
     return $found
 }

@@ -206,6 +206,47 @@ proc clock_at {iterm} {
     return ""
 }
 
+# clock arrival at an odb pin that a clock must reach
+proc clock_arrival_at {iterm} {
+    lassign [clock_at $iterm] clock arrival
+    if {$clock eq ""} {
+        error "no clock reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $arrival
+}
+
+# insertion delay of each block's clocks, from its view's latency file
+proc block_latencies {} {
+    global blocks
+    set inside {}
+    foreach entry $blocks {
+        set file [open [dict get $entry latency]]
+        foreach {clock latency} [read $file] {
+            dict set inside [dict get $entry name] $clock $latency
+        }
+        close $file
+    }
+    return $inside
+}
+
+# A placed clock buffer named base_N, with the first free N, and its output net of
+# the same name and a suffix. The location is in database units. The pins are left
+# for the caller to connect.
+proc add_clock_buffer {base master_name x y {net_suffix ""}} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst ${base}_$index] ne "NULL"} {
+        incr index
+    }
+    set name ${base}_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name$net_suffix]
+    $output setSigType CLOCK
+    return [list $buffer $output]
+}
+
 # Nets of a built clock tree ahead of any clock gate, as {net arrival x y}. The tree
 # builder names its buffers by level and index before the root net's name, which
 # keeps the gated trees out.
@@ -235,4 +276,12 @@ proc nearest_tree_net {nets x y low high} {
         }
     }
     return [list $best $best_distance]
+}
+
+# final views of a routed database
+proc write_final_views {} {
+    global out tap_cell
+    write_db $out/6_final.odb
+    write_def $out/6_final.def
+    write_verilog -remove_cells [concat [fill_cells] $tap_cell] $out/6_final.v
 }

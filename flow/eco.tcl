@@ -35,13 +35,7 @@ proc extracted_timing {name} {
 # Extraction drops the wires' patches, so the routed database is written first and
 # stands unless a repair follows. Without a patch the slice read 8,428 M2 minimum
 # area violations in sign-off.
-proc write_views {} {
-    global out tap_cell
-    write_db $out/6_final.odb
-    write_def $out/6_final.def
-    write_verilog -remove_cells [concat [fill_cells] $tap_cell] $out/6_final.v
-}
-write_views
+write_final_views
 
 extracted_timing 6_eco_before
 report_stage 6_eco_before
@@ -151,7 +145,7 @@ if {min($setup, $hold, $shift_hold) < 0 || $slews > 0 || $trims > 0} {
     filler_placement [fill_cells]
     global_connect
     check_placement -verbose
-    write_views
+    write_final_views
     extracted_timing 6_final
 } else {
     file copy -force $out/6_eco_before.spef $out/6_final.spef

@@ -10,18 +10,9 @@ set root_delay_buffer BUFx4_ASAP7_75t_L
 
 # a buffer after the port, ahead of every load of its net
 proc delay_root {net master_name x y} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set name [$net getName]_root_delay
-    set index 0
-    while {[$block findInst ${name}_$index] ne "NULL"} {
-        incr index
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_$index]
-    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_$index]
-    $output setSigType CLOCK
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [add_clock_buffer [$net getName]_root_delay $master_name \
+        [expr {round($x * $units)}] [expr {round($y * $units)}]] buffer output
     foreach load [$net getITerms] {
         $load disconnect
         $load connect $output

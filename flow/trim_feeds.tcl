@@ -9,30 +9,15 @@
 # more than half a step, and the earlier pin gains one otherwise. The detailed
 # route that follows routes the changed nets.
 
-proc trim_pin_arrival {iterm} {
-    lassign [clock_at $iterm] clock arrival
-    if {$clock eq ""} {
-        error "trim: no clock reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    return $arrival
-}
-
 # With apply 0 the trims are only counted and reported.
 proc trim_block_feeds {apply {half_step 12.0}} {
-    global blocks block_masters root_delay out
+    global block_masters root_delay out
     # the core clock, whose mean arrival the tree stage's targets count from
     set reference_clock [lindex $root_delay 1]
     set block [ord::get_db_block]
     set delay_master BUFx4_ASAP7_75t_L
 
-    set inside {}
-    foreach entry $blocks {
-        set file [open [dict get $entry latency]]
-        foreach {clock latency} [read $file] {
-            dict set inside [dict get $entry name] $clock $latency
-        }
-        close $file
-    }
+    set inside [block_latencies]
     set core_mean [mean_clock_arrival $reference_clock slow]
 
     set report [open $out/6_eco.trim.txt [expr {$apply ? "a" : "w"}]]
@@ -49,7 +34,7 @@ proc trim_block_feeds {apply {half_step 12.0}} {
         }
         set arrivals {}
         foreach pin $pins {
-            dict set arrivals $pin [trim_pin_arrival $pin]
+            dict set arrivals $pin [clock_arrival_at $pin]
         }
         set sorted [lsort -real -stride 2 -index 1 $arrivals]
         lassign [lrange $sorted 0 1] early early_at
@@ -73,17 +58,9 @@ proc trim_block_feeds {apply {half_step 12.0}} {
             } else {
                 set driver [[[$early getNet] getFirstOutput] getInst]
                 lassign [$driver getLocation] x y
-                set name [$inst getName]_[[$early getMTerm] getName]_balance_trim
-                set index 0
-                while {[$block findInst ${name}_$index] ne "NULL"} {
-                    incr index
-                }
-                set name ${name}_$index
-                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
-                $buffer setLocation $x $y
-                $buffer setPlacementStatus PLACED
-                set net [odb::dbNet_create $block ${name}_net]
-                $net setSigType CLOCK
+                lassign [add_clock_buffer [$inst getName]_[[$early getMTerm] getName]_balance_trim \
+                    $delay_master $x $y _net] buffer net
+                set name [$buffer getName]
                 set input [$early getNet]
                 $early disconnect
                 [$buffer findITerm A] connect $input

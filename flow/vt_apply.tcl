@@ -25,6 +25,4 @@ foreach {name master_name} $swaps {
     $inst swapMaster $master
     puts "vt apply: $name to $master_name"
 }
-write_db $out/6_final.odb
-write_def $out/6_final.def
-write_verilog -remove_cells [concat [fill_cells] $tap_cell] $out/6_final.v
+write_final_views
