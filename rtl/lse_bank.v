@@ -37,6 +37,7 @@ module lse_bank #(
     ) u_queue (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .in_valid   (update_valid),
         .in_row     (update_row),
         .in_epoch   (update_epoch),
@@ -93,15 +94,23 @@ module lse_bank #(
             writeback <= issue;
     end
 
-    always @(posedge clk) begin
-        if (issue) begin
-            wb_row   <= issue_drain ? drain_row : head_row;
-            wb_count <= head_count;
-            wb_drain <= issue_drain;
-            wb_high  <= op_high;
-            sum_high <= !issue_drain && op_high;
-            sum_low  <= !issue_drain && !op_high;
-        end
+    wire operation_clk;
+
+    lse_clock_gate u_gate_operation (
+        .clk    (clk),
+        .enable (issue),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (operation_clk)
+    );
+
+    always @(posedge operation_clk) begin
+        wb_row   <= issue_drain ? drain_row : head_row;
+        wb_count <= head_count;
+        wb_drain <= issue_drain;
+        wb_high  <= op_high;
+        sum_high <= !issue_drain && op_high;
+        sum_low  <= !issue_drain && !op_high;
     end
 
     // saturating add of the queued count
@@ -143,9 +152,18 @@ module lse_bank #(
             drain_have <= 1'b0;
     end
 
-    always @(posedge clk) begin
-        if (writeback && wb_drain)
-            drain_word <= old;
+    wire drain_clk;
+
+    lse_clock_gate u_gate_drain (
+        .clk    (clk),
+        .enable (writeback && wb_drain),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (drain_clk)
+    );
+
+    always @(posedge drain_clk) begin
+        drain_word <= old;
     end
 
 endmodule

@@ -3,6 +3,7 @@ module lse_bank_queue #(
 ) (
     input        clk,
     input        rst_n,
+    input        scan_en,
     input        in_valid,
     input  [7:0] in_row,
     input        in_epoch,
@@ -43,6 +44,18 @@ module lse_bank_queue #(
     assign in_accept   = hit || room;
     assign in_coalesce = in_valid && hit;
 
+    // Entries and valid bits change only with an update or a pop, which are rare in each bank,
+    // so the queue shares one gate.
+    wire queue_clk;
+
+    lse_clock_gate u_gate (
+        .clk    (clk),
+        .enable (in_valid || pop),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (queue_clk)
+    );
+
     // entries with their coalesced count, extended by an empty slot above the tail
     wire [(DEPTH+1)*WIDTH-1:0] bumped;
     wire [DEPTH+1:0]           valid_ext = {1'b0, valid, 1'b1};
@@ -61,7 +74,7 @@ module lse_bank_queue #(
             wire tail_slot   = pop ? (valid[i] && !above_valid) : (!valid[i] && below_valid);
             wire load_new    = push && tail_slot;
 
-            always @(posedge clk) begin
+            always @(posedge queue_clk) begin
                 if (!rst_n)
                     valid[i] <= 1'b0;
                 else if (pop)
@@ -70,7 +83,7 @@ module lse_bank_queue #(
                     valid[i] <= valid[i] || load_new;
             end
 
-            always @(posedge clk) begin
+            always @(posedge queue_clk) begin
                 if (load_new)
                     entry[WIDTH*i+WIDTH-1 -: WIDTH] <= {in_row, in_epoch, 8'd1};
                 else if (pop)

@@ -1,6 +1,7 @@
 module lse_bist_seq (
     input         clk,
     input         rst_n,
+    input         scan_en,
     input         start,
     input         pipe_idle,
     input         table_done,
@@ -43,8 +44,6 @@ module lse_bist_seq (
             run_slices    <= 1'b0;
             restart_pulse <= 1'b0;
             result_done   <= 1'b0;
-            table_result  <= 8'd0;
-            bank_result   <= 32'd0;
         end else begin
             start_table <= 1'b0;
             case (state)
@@ -77,8 +76,6 @@ module lse_bist_seq (
                         run_slices    <= 1'b0;
                         restart_pulse <= 1'b1;
                         result_done   <= 1'b1;
-                        table_result  <= table_fail;
-                        bank_result   <= slice_fail;
                         wait_count    <= 2'd0;
                     end
                 end
@@ -92,6 +89,27 @@ module lse_bist_seq (
                     end
                 end
             endcase
+        end
+    end
+
+    // results, taken at the end of the run
+    wire result_clk;
+
+    lse_clock_gate u_gate_result (
+        .clk    (clk),
+        .enable (state == STATE_RUN),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        if (!rst_n) begin
+            table_result <= 8'd0;
+            bank_result  <= 32'd0;
+        end else if (wait_count == 2'd3 && all_done) begin
+            table_result <= table_fail;
+            bank_result  <= slice_fail;
         end
     end
 

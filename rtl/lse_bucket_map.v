@@ -1,6 +1,7 @@
 module lse_bucket_map (
     input             clk,
     input             rst_n,
+    input             scan_en,
     input             head_valid,
     input      [38:0] head_data,
     output            pop,
@@ -52,7 +53,19 @@ module lse_bucket_map (
         end
     end
 
-    always @(posedge clk) begin
+    // The payload gates open only for a valid sample, because advance comes late from the queues'
+    // row compare. Payload behind a clear valid bit is never read.
+    wire s1_clk;
+
+    lse_clock_gate u_gate_s1 (
+        .clk    (clk),
+        .enable (head_valid),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (s1_clk)
+    );
+
+    always @(posedge s1_clk) begin
         if (advance) begin
             s1_marker  <= head_data[38];
             s1_epoch   <= head_data[37];
@@ -82,7 +95,17 @@ module lse_bucket_map (
     wire [5:0] bucket = s1_over ? 6'd63 : {octave, quarter};
     wire [2:0] bank   = bucket[2:0] ^ s1_service[2:0];
 
-    always @(posedge clk) begin
+    wire s2_clk;
+
+    lse_clock_gate u_gate_s2 (
+        .clk    (clk),
+        .enable (s1_valid),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (s2_clk)
+    );
+
+    always @(posedge s2_clk) begin
         if (advance) begin
             s2_marker    <= s1_marker;
             s2_bank      <= 8'd1 << bank;

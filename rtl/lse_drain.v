@@ -1,6 +1,7 @@
 module lse_drain (
     input             clk,
     input             rst_n,
+    input             scan_en,
     input             start,
     input             start_epoch,
     input             abandon,
@@ -74,11 +75,19 @@ module lse_drain (
             send_word <= send_word + 1'b1;
     end
 
-    always @(posedge clk) begin
-        if (transfer) begin
-            send_buffer  <= words;
-            send_swizzle <= row[6:4];
-        end
+    wire buffer_clk;
+
+    lse_clock_gate u_gate_buffer (
+        .clk    (clk),
+        .enable (transfer),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (buffer_clk)
+    );
+
+    always @(posedge buffer_clk) begin
+        send_buffer  <= words;
+        send_swizzle <= row[6:4];
     end
 
     // word credits from the merger

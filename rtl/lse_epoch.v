@@ -1,6 +1,7 @@
 module lse_epoch (
     input         clk,
     input         rst_n,
+    input         scan_en,
     input  [31:0] epoch_len,
     input         stop,
     input         drain_busy,
@@ -22,12 +23,10 @@ module lse_epoch (
             count        <= 32'd0;
             expired      <= 1'b0;
             overrun_seen <= 1'b0;
-            number       <= 32'd0;
         end else if (flip_ack) begin
             count        <= 32'd0;
             expired      <= 1'b0;
             overrun_seen <= 1'b0;
-            number       <= number + 1'b1;
         end else begin
             if (!expired && !stop) begin
                 if (count == epoch_len)
@@ -38,6 +37,24 @@ module lse_epoch (
             if (expired && drain_busy)
                 overrun_seen <= 1'b1;
         end
+    end
+
+    // epoch number
+    wire number_clk;
+
+    lse_clock_gate u_gate_number (
+        .clk    (clk),
+        .enable (flip_ack),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (number_clk)
+    );
+
+    always @(posedge number_clk) begin
+        if (!rst_n)
+            number <= 32'd0;
+        else
+            number <= number + 1'b1;
     end
 
     // the request must fall in the cycle after the acknowledge, or a second marker is taken

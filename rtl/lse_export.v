@@ -223,10 +223,20 @@ module lse_export (
 
     assign abort_pending = abort_flag;
 
-    // a header that arrives while the abort beat waits must not change its epoch number
-    always @(posedge clk) begin
-        if (header_load && !abort_flag)
-            drain_epoch <= header[31:0];
+    // A header that arrives while the abort beat waits must not change its epoch number. The gate
+    // sees only the core reset, because an abort beat can still wait through a BIST restart.
+    wire epoch_clk;
+
+    lse_clock_gate u_gate_drain_epoch (
+        .clk    (clk),
+        .enable (header_load && !abort_flag),
+        .rst_n  (core_rst_n),
+        .scan_en(scan_en),
+        .gclk   (epoch_clk)
+    );
+
+    always @(posedge epoch_clk) begin
+        drain_epoch <= header[31:0];
     end
 
     // next beat

@@ -1,6 +1,7 @@
 module lse_pair (
     input              clk,
     input              rst_n,
+    input              scan_en,
     input              d_event,
     input              d_sample,
     input              d_marker,
@@ -32,17 +33,25 @@ module lse_pair (
     wire [3:0]  target  = {4{d_marker}} | ({4{d_sample}} & (4'd1 << d_slice));
 
     // sample registers, one per slice port
-    reg [38:0] data [0:3];
-
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_slice
-            always @(posedge clk) begin
-                if (target[k])
-                    data[k] <= sample;
+            wire       sample_clk;
+            reg [38:0] data;
+
+            lse_clock_gate u_gate (
+                .clk    (clk),
+                .enable (target[k]),
+                .rst_n  (rst_n),
+                .scan_en(scan_en),
+                .gclk   (sample_clk)
+            );
+
+            always @(posedge sample_clk) begin
+                data <= sample;
             end
 
-            assign smp_data[39*k +: 39] = data[k];
+            assign smp_data[39*k +: 39] = data;
         end
     endgenerate
 

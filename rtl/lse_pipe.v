@@ -29,6 +29,7 @@ module lse_pipe (
     output [7:0]   bist_fail
 );
 
+    localparam TYPE_EVENT  = 2'd0;
     localparam TYPE_SCRUB  = 2'd1;
     localparam TYPE_MARKER = 2'd2;
     localparam TYPE_CHAIN  = 2'd3;
@@ -41,6 +42,7 @@ module lse_pipe (
     wire         chain_way;
     wire   [6:0] chain_row;
     wire  [31:0] chain_stamp;
+    wire         chain_last;
     wire   [1:0] pointer;
     wire         clearing;
     wire   [7:0] wr_enable;
@@ -103,6 +105,7 @@ module lse_pipe (
     ) u_replay (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .new_valid    (slot_valid),
         .new_op       (slot_op),
         .chain_valid  (chain_issue),
@@ -442,13 +445,30 @@ module lse_pipe (
         c_index <= r_index;
         c_slot_match <= slot_match;
         c_slot_expired <= slot_expired;
-        c_victim <= slot_word[{r_way, pointer}][62:0];
         c_cand_match <= cand_match;
         c_cand_expired <= cand_expired;
         for (lane = 0; lane < 8; lane = lane + 1) begin
             c_slot_valid[lane] <= slot_word[lane][63];
             c_slot_stamp[32*lane +: 32] <= slot_word[lane][31:0];
         end
+    end
+
+    // victim of a displacement, needed only by an opening event or a chain step
+    wire [1:0] r_type     = r_op[1:0];
+    wire       r_close    = r_op[2];
+    wire       victim_use = r_valid & ((r_type == TYPE_CHAIN) | ((r_type == TYPE_EVENT) & ~r_close));
+    wire       victim_clk;
+
+    lse_clock_gate u_gate_victim (
+        .clk    (clk),
+        .enable (victim_use),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (victim_clk)
+    );
+
+    always @(posedge victim_clk) begin
+        c_victim <= slot_word[{r_way, pointer}][62:0];
     end
 
     // stash
@@ -468,6 +488,7 @@ module lse_pipe (
     lse_stash u_stash (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .look_kind    (r_kind),
         .look_tag     (r_tag),
         .look_stamp   (r_stamp),
@@ -480,6 +501,7 @@ module lse_pipe (
         .in_bucket0   (c_stash_bucket0),
         .in_bucket1   (c_stash_bucket1),
         .clear        (stash_clear),
+        .insert_window(chain_last),
         .insert       (stash_insert),
         .insert_entry (stash_insert_entry),
         .insert_index0(stash_insert_index0),
@@ -509,6 +531,7 @@ module lse_pipe (
     lse_resolve u_resolve (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .c_valid            (c_valid),
         .c_type             (c_op[1:0]),
         .c_close            (c_op[2]),
@@ -551,6 +574,7 @@ module lse_pipe (
         .chain_way          (chain_way),
         .chain_row          (chain_row),
         .chain_stamp        (chain_stamp),
+        .chain_last         (chain_last),
         .pointer            (pointer),
         .clearing           (clearing),
         .d_event            (d_event),
@@ -574,6 +598,7 @@ module lse_pipe (
     lse_pair u_pair (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .d_event     (d_event),
         .d_sample    (d_sample),
         .d_marker    (d_marker),

@@ -3,6 +3,7 @@ module lse_replay #(
 ) (
     input              clk,
     input              rst_n,
+    input              scan_en,
     input              new_valid,
     input  [WIDTH-1:0] new_op,
     input              chain_valid,
@@ -18,17 +19,35 @@ module lse_replay #(
 
     // every operation that enters the pipeline keeps a copy here until it is resolved, so that
     // the operations younger than a displacement chain can be issued again in their order
-    reg [WIDTH-1:0] ring [0:7];
-    reg [2:0]       write_ptr;
-    reg [2:0]       read_ptr;
+    wire [WIDTH-1:0] ring [0:7];
+    reg  [2:0]       write_ptr;
+    reg  [2:0]       read_ptr;
 
     wire pending = read_ptr != write_ptr;
     wire issue   = ~chain_valid & ~hold & (pending | new_valid);
 
-    always @(posedge clk) begin
-        if (new_valid)
-            ring[write_ptr] <= new_op;
-    end
+    // each entry has its own clock gate in place of a load mux
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_entry
+            wire            entry_clk;
+            reg [WIDTH-1:0] op;
+
+            lse_clock_gate u_gate (
+                .clk    (clk),
+                .enable (new_valid && (write_ptr == k)),
+                .rst_n  (rst_n),
+                .scan_en(scan_en),
+                .gclk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                op <= new_op;
+            end
+
+            assign ring[k] = op;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin

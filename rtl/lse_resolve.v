@@ -1,6 +1,7 @@
 module lse_resolve (
     input              clk,
     input              rst_n,
+    input              scan_en,
     input              c_valid,
     input        [1:0] c_type,
     input              c_close,
@@ -43,6 +44,7 @@ module lse_resolve (
     output reg         chain_way,
     output reg   [6:0] chain_row,
     output reg  [31:0] chain_stamp,
+    output             chain_last,
     output reg   [1:0] pointer,
     output reg         clearing,
     output reg         d_event,
@@ -210,6 +212,7 @@ module lse_resolve (
                          is_scrub ? stash_expired : 8'd0;
 
     assign stash_insert        = is_chain & ~step_found & step_last;
+    assign chain_last          = is_chain & step_last;
     assign stash_insert_entry  = victim;
     assign stash_insert_index0 = c_way ? victim_alternate : c_index0;
     assign stash_insert_index1 = c_way ? c_index0 : victim_alternate;
@@ -262,7 +265,20 @@ module lse_resolve (
         end
     end
 
-    always @(posedge clk) begin
+    // The chain registers load only on a displacement or a chain step. Their gate opens for
+    // every opening event instead, because the displacement decision comes from the table
+    // compare and would be too late for the gate's enable.
+    wire chain_clk;
+
+    lse_clock_gate u_gate_chain (
+        .clk    (clk),
+        .enable (is_chain | opening),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (chain_clk)
+    );
+
+    always @(posedge chain_clk) begin
         if (displace) begin
             carry <= victim;
             chain_way <= 1'b1;

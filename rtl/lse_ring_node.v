@@ -5,6 +5,7 @@ module lse_ring_node #(
     input                     ring_rst_n,
     input                     clk,
     input                     rst_n,
+    input                     scan_en,
     input  [2:0]              node_id,
     input                     in_valid,
     input  [7:0]              in_data,
@@ -94,7 +95,18 @@ module lse_ring_node #(
         end
     end
 
-    always @(posedge ring_clk) begin
+    // frame registers, clocked only while bytes pass
+    wire frame_clk;
+
+    lse_clock_gate u_gate_frame (
+        .clk    (ring_clk),
+        .enable (in_valid),
+        .rst_n  (ring_rst_n),
+        .scan_en(scan_en),
+        .gclk   (frame_clk)
+    );
+
+    always @(posedge frame_clk) begin
         if (address_byte)
             frame_address <= in_data;
         if (data_byte)
@@ -110,7 +122,7 @@ module lse_ring_node #(
     wire        mapped    = ({24'd0, frame_address} < NUM_REGS);
     wire [31:0] copy_word = mapped ? copy[frame_address[INDEX_WIDTH-1:0]] : 32'd0;
 
-    always @(posedge ring_clk) begin
+    always @(posedge frame_clk) begin
         if (in_valid && byte_count == 3'd2)
             read_word <= {8'd0, copy_word[31:8]};
         else if (data_byte)
@@ -150,7 +162,19 @@ module lse_ring_node #(
     wire take_write = last_byte && frame_write && core_ready;
     wire round_done = request && ack_sync;
 
-    always @(posedge ring_clk) begin
+    // The held write keeps its load condition behind the gate, because a ring reset opens the
+    // gate and must leave the write alone.
+    wire hold_clk;
+
+    lse_clock_gate u_gate_hold (
+        .clk    (ring_clk),
+        .enable (take_write),
+        .rst_n  (ring_rst_n),
+        .scan_en(scan_en),
+        .gclk   (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
         if (take_write) begin
             hold_address <= frame_address;
             hold_data    <= {in_data, frame_data};
@@ -183,9 +207,20 @@ module lse_ring_node #(
             carry_write <= write_busy;
     end
 
+    // the copy keeps its condition too, since a ring reset must not load it
+    wire copy_clk;
+
+    lse_clock_gate u_gate_copy (
+        .clk    (ring_clk),
+        .enable (round_done),
+        .rst_n  (ring_rst_n),
+        .scan_en(scan_en),
+        .gclk   (copy_clk)
+    );
+
     integer k;
 
-    always @(posedge ring_clk) begin
+    always @(posedge copy_clk) begin
         if (round_done && ring_rst_n && core_ready) begin
             for (k = 0; k < NUM_REGS; k = k + 1)
                 copy[k] <= snapshot[32*k+31 -: 32];
@@ -243,15 +278,37 @@ module lse_ring_node #(
     end
 
     // held data from the ring side, stable while req_sync is high
-    always @(posedge clk) begin
+    wire write_clk;
+
+    lse_clock_gate u_gate_write (
+        .clk    (clk),
+        .enable (core_state == CORE_IDLE && req_sync),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (write_clk)
+    );
+
+    always @(posedge write_clk) begin
         if (core_state == CORE_IDLE && req_sync) begin
             write_address <= hold_address;
             write_data    <= hold_data;
         end
     end
 
-    // taken one cycle after the write, so that the copy shows it
-    always @(posedge clk) begin
+    // Taken one cycle after the write, so that the copy shows it. The snapshot keeps its condition
+    // behind the gate, so that a core reset, which opens the gate, leaves the last snapshot for a
+    // round that completes on the ring side before the reset reaches it.
+    wire snapshot_clk;
+
+    lse_clock_gate u_gate_snapshot (
+        .clk    (clk),
+        .enable (core_state == CORE_SAMPLE),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (snapshot_clk)
+    );
+
+    always @(posedge snapshot_clk) begin
         if (core_state == CORE_SAMPLE)
             snapshot <= regs;
     end

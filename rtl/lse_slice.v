@@ -59,6 +59,7 @@ module lse_slice #(
     lse_slice_control u_control (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .bist_run      (bist_run),
         .run           (run),
         .datapath_rst_n(datapath_rst_n),
@@ -91,6 +92,7 @@ module lse_slice #(
     lse_sample_fifo u_fifo (
         .clk         (clk),
         .rst_n       (datapath_rst_n),
+        .scan_en     (scan_en),
         .smp_valid   (smp_valid),
         .smp_data    (smp_data),
         .pop         (fifo_pop),
@@ -120,6 +122,7 @@ module lse_slice #(
     lse_bucket_map u_map (
         .clk             (clk),
         .rst_n           (datapath_rst_n),
+        .scan_en         (scan_en),
         .head_valid      (head_valid),
         .head_data       (head_data),
         .pop             (fifo_pop),
@@ -370,6 +373,7 @@ module lse_slice #(
     lse_drain u_drain (
         .clk        (clk),
         .rst_n      (datapath_rst_n),
+        .scan_en    (scan_en),
         .start      (drain_start),
         .start_epoch(update_epoch),
         .abandon    (run),
@@ -414,6 +418,7 @@ module lse_slice #(
     lse_slice_regs u_regs (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .slice_id        (slice_id),
         .wr_valid        (wr_valid),
         .wr_addr         (wr_addr),
@@ -439,6 +444,7 @@ module lse_slice #(
         .ring_rst_n(ring_rst_local_n),
         .clk       (clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .node_id   (node_id),
         .in_valid  (ring_in_valid),
         .in_data   (ring_in_data),

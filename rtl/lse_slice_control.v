@@ -1,6 +1,7 @@
 module lse_slice_control (
     input             clk,
     input             rst_n,
+    input             scan_en,
     input             bist_run,
     output reg        run,
     output reg        datapath_rst_n,
@@ -44,14 +45,27 @@ module lse_slice_control (
     reg [7:0] clear_row;
 
     always @(posedge clk) begin
-        if (!datapath_rst_n) begin
-            clearing  <= 1'b1;
+        if (!datapath_rst_n)
+            clearing <= 1'b1;
+        else if (clearing && clear_row == 8'd255)
+            clearing <= 1'b0;
+    end
+
+    wire clear_clk;
+
+    lse_clock_gate u_gate_clear (
+        .clk    (clk),
+        .enable (clearing),
+        .rst_n  (datapath_rst_n),
+        .scan_en(scan_en),
+        .gclk   (clear_clk)
+    );
+
+    always @(posedge clear_clk) begin
+        if (!datapath_rst_n)
             clear_row <= 8'd0;
-        end else if (clearing) begin
+        else
             clear_row <= clear_row + 1'b1;
-            if (clear_row == 8'd255)
-                clearing <= 1'b0;
-        end
     end
 
     assign clear_done = clearing && (clear_row == 8'd255);

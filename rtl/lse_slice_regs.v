@@ -1,6 +1,7 @@
 module lse_slice_regs (
     input             clk,
     input             rst_n,
+    input             scan_en,
     input      [1:0]  slice_id,
     input             wr_valid,
     input      [7:0]  wr_addr,
@@ -23,11 +24,22 @@ module lse_slice_regs (
         slice_number <= slice_id;
     end
 
-    always @(posedge clk) begin
+    // configuration, clocked only by its ring write
+    wire shift_clk;
+
+    lse_clock_gate u_gate_shift (
+        .clk    (clk),
+        .enable (wr_valid && wr_addr == ADDR_SHIFT),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (shift_clk)
+    );
+
+    always @(posedge shift_clk) begin
         if (!rst_n) begin
             shift_handshake  <= 5'd0;
             shift_first_byte <= 5'd0;
-        end else if (wr_valid && wr_addr == ADDR_SHIFT) begin
+        end else begin
             shift_handshake  <= wr_data[4:0];
             shift_first_byte <= wr_data[12:8];
         end
@@ -46,20 +58,61 @@ module lse_slice_regs (
             sample_strobe   <= 1'b0;
             coalesce_strobe <= 1'b0;
             stall_strobe    <= 1'b0;
-            samples         <= 32'd0;
-            coalesces       <= 32'd0;
-            stalls          <= 32'd0;
         end else begin
             sample_strobe   <= sample_taken;
             coalesce_strobe <= coalesced;
             stall_strobe    <= stalled;
-            if (sample_strobe)
-                samples <= samples + 1'b1;
-            if (coalesce_strobe)
-                coalesces <= coalesces + 1'b1;
-            if (stall_strobe)
-                stalls <= stalls + 1'b1;
         end
+    end
+
+    // each counter is clocked only by its strobe
+    wire samples_clk;
+    wire coalesces_clk;
+    wire stalls_clk;
+
+    lse_clock_gate u_gate_samples (
+        .clk    (clk),
+        .enable (sample_strobe),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (samples_clk)
+    );
+
+    lse_clock_gate u_gate_coalesces (
+        .clk    (clk),
+        .enable (coalesce_strobe),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (coalesces_clk)
+    );
+
+    lse_clock_gate u_gate_stalls (
+        .clk    (clk),
+        .enable (stall_strobe),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (stalls_clk)
+    );
+
+    always @(posedge samples_clk) begin
+        if (!rst_n)
+            samples <= 32'd0;
+        else
+            samples <= samples + 1'b1;
+    end
+
+    always @(posedge coalesces_clk) begin
+        if (!rst_n)
+            coalesces <= 32'd0;
+        else
+            coalesces <= coalesces + 1'b1;
+    end
+
+    always @(posedge stalls_clk) begin
+        if (!rst_n)
+            stalls <= 32'd0;
+        else
+            stalls <= stalls + 1'b1;
     end
 
     assign regs = {

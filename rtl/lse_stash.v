@@ -1,6 +1,7 @@
 module lse_stash (
     input              clk,
     input              rst_n,
+    input              scan_en,
     input              look_kind,
     input       [29:0] look_tag,
     input       [31:0] look_stamp,
@@ -13,6 +14,7 @@ module lse_stash (
     output reg   [7:0] in_bucket0,
     output reg   [7:0] in_bucket1,
     input        [7:0] clear,
+    input              insert_window,
     input              insert,
     input       [62:0] insert_entry,
     input        [6:0] insert_index0,
@@ -23,9 +25,9 @@ module lse_stash (
     output             full
 );
 
-    reg [62:0] entry  [0:7];
-    reg [6:0]  index0 [0:7];
-    reg [6:0]  index1 [0:7];
+    wire [62:0] entry  [0:7];
+    wire [6:0]  index0 [0:7];
+    wire [6:0]  index1 [0:7];
 
     // first free entry
     wire [7:0] free  = ~valid;
@@ -37,13 +39,32 @@ module lse_stash (
     genvar j;
     generate
         for (j = 0; j < 8; j = j + 1) begin : g_entry
-            always @(posedge clk) begin
-                if (insert & place[j]) begin
-                    entry[j] <= insert_entry;
-                    index0[j] <= insert_index0;
-                    index1[j] <= insert_index1;
+            wire       entry_clk;
+            reg [62:0] stored_entry;
+            reg [6:0]  stored_index0;
+            reg [6:0]  stored_index1;
+
+            // The gate opens in the last step of every chain, because the insert itself
+            // depends on the table compare and would be too late for the gate's enable.
+            lse_clock_gate u_gate (
+                .clk    (clk),
+                .enable (insert_window & place[j]),
+                .rst_n  (rst_n),
+                .scan_en(scan_en),
+                .gclk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (insert) begin
+                    stored_entry <= insert_entry;
+                    stored_index0 <= insert_index0;
+                    stored_index1 <= insert_index1;
                 end
             end
+
+            assign entry[j]  = stored_entry;
+            assign index0[j] = stored_index0;
+            assign index1[j] = stored_index1;
 
             lse_match u_match (
                 .entry  ({valid[j], entry[j]}),

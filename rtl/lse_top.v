@@ -84,6 +84,7 @@ module lse_top (
         .ring_rst_n(ring_rst_sync_n),
         .clk       (clk),
         .rst_n     (control_rst_n),
+        .scan_en   (scan_en),
         .node_id   (3'd0),
         .in_valid  (ring_in_valid),
         .in_data   (ring_in_data),
@@ -114,6 +115,7 @@ module lse_top (
     lse_top_regs u_regs (
         .clk               (clk),
         .rst_n             (control_rst_n),
+        .scan_en           (scan_en),
         .wr_valid          (ring_wr_valid),
         .wr_addr           (ring_wr_addr),
         .wr_data           (ring_wr_data),
@@ -196,6 +198,7 @@ module lse_top (
     lse_epoch u_epoch (
         .clk         (clk),
         .rst_n       (datapath_rst_n),
+        .scan_en     (scan_en),
         .epoch_len   (cfg_epoch_len),
         .stop        (bist_active),
         .drain_busy  (drain_busy),
@@ -208,6 +211,7 @@ module lse_top (
     lse_stats u_stats (
         .clk         (clk),
         .rst_n       (datapath_rst_n),
+        .scan_en     (scan_en),
         .st_marker   (st_marker),
         .st_event    (st_event),
         .st_sample   (st_sample),
@@ -261,13 +265,25 @@ module lse_top (
             slice_done <= slice_done_pin;
     end
 
-    always @(posedge clk) begin
+    // the fail bits are read only at the end of a run
+    wire slice_fail_clk;
+
+    lse_clock_gate u_gate_slice_fail (
+        .clk    (clk),
+        .enable (bist_run),
+        .rst_n  (control_rst_n),
+        .scan_en(scan_en),
+        .gclk   (slice_fail_clk)
+    );
+
+    always @(posedge slice_fail_clk) begin
         slice_fail <= slice_fail_pin;
     end
 
     lse_bist_seq u_bist (
         .clk              (clk),
         .rst_n            (control_rst_n),
+        .scan_en          (scan_en),
         .start            (bist_start),
         .pipe_idle        (pipe_idle),
         .table_done       (table_done),

@@ -1,6 +1,7 @@
 module lse_top_regs (
     input          clk,
     input          rst_n,
+    input          scan_en,
     input          wr_valid,
     input  [7:0]   wr_addr,
     input  [31:0]  wr_data,
@@ -28,15 +29,36 @@ module lse_top_regs (
     reg [31:0] timeout;
     reg [31:0] scrub_interval;
     reg        start_pulse;
+    reg        written;
 
     always @(posedge clk) begin
+        if (!rst_n) begin
+            start_pulse <= 1'b0;
+            written     <= 1'b0;
+        end else begin
+            start_pulse <= wr_valid && (wr_addr == 8'h04) && wr_data[0];
+            written     <= wr_valid;
+        end
+    end
+
+    // The control registers and their limits change only in a ring write and the cycle after it,
+    // so one gate serves both.
+    wire config_clk;
+
+    lse_clock_gate u_gate_config (
+        .clk    (clk),
+        .enable (wr_valid | written),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (config_clk)
+    );
+
+    always @(posedge config_clk) begin
         if (!rst_n) begin
             epoch_len      <= 32'h0010_0000;
             timeout        <= 32'h4000_0000;
             scrub_interval <= 32'h0010_0000;
-            start_pulse    <= 1'b0;
         end else begin
-            start_pulse <= wr_valid && (wr_addr == 8'h04) && wr_data[0];
             if (wr_valid && wr_addr == 8'h01)
                 epoch_len <= wr_data;
             if (wr_valid && wr_addr == 8'h02)
@@ -51,7 +73,7 @@ module lse_top_regs (
     reg [31:0] timeout_limited;
     reg [31:0] scrub_limited;
 
-    always @(posedge clk) begin
+    always @(posedge config_clk) begin
         if (!rst_n) begin
             epoch_len_limited <= 32'h0010_0000;
             timeout_limited   <= 32'h4000_0000;
