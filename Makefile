@@ -9,6 +9,8 @@ BUILD := build
 RTL ?= $(sort $(wildcard rtl/*.v))
 SLICE := $(BUILD)/lse_slice
 TOP := $(BUILD)/lse_top
+# the top's stages read the slice's views from this build
+export SLICE_VIEWS ?= $(abspath $(SLICE))
 
 YOSYS := yosys -q -c
 OPENROAD := openroad -exit -no_splash

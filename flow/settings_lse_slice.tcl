@@ -40,6 +40,15 @@ set route_threads 12
 # power grid
 set grid_top_layer M6
 
+# clock tree
+# The banks' gates come off the tree while it is built and hang on it afterwards, as
+# the table SRAMs' gates do at the top, because with gated registers the builder
+# delays gates that drive nothing by the depth of the gated trees. The banks are then
+# clocked with their registers, where release 1.0 clocked them about 50 ps ahead at SS.
+# On release 1.0's placed slice the tree stage ended at 1.8 ps of setup slack with 351
+# hold buffers, against 1.4 ps and 366 with the banks clocked as release 1.0 had them.
+set sram_gate_lead 70.0
+
 # placement
 set place_density 0.62
 set setup_margin 0.0

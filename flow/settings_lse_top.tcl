@@ -20,9 +20,10 @@ set blocks [list [dict create name lse_slice \
     gds $slice_views/6_final.gds]]
 
 # floorplan
-# The die is 403 x 270 um (1.5:1). Two slices of 196.9 x 91.5 um side by side leave
-# a channel of 8.982 um between them, and the spine between the two rows is 86.9 um
-# tall.
+# The die is 403 x 270 um, about 1.5:1. Two slices side by side leave a channel of at
+# most 10 um (checked at the floorplan), and the spine takes the height that the two
+# rows of slices leave. A slice's width is set by its bank row, so a lower slice gives
+# a taller spine and the same die.
 set die_width 403.0
 set die_height 270.0
 set margin 1.08
@@ -53,8 +54,9 @@ set grid_top_layer M9
 
 # clock tree
 # The table SRAMs' gates come off the tree while it is built and hang on it afterwards
-# ahead of the registers' mean arrival by the gate's delay into an SRAM clock pin.
-set sram_gate_delay 70.0
+# ahead of the registers' mean arrival by the gate's delay into an SRAM clock pin, so
+# that the SRAMs are clocked with the registers.
+set sram_gate_lead 70.0
 # The ring clock's tree is delayed at its root to the core tree's mean arrival.
 set root_delay {ring_clk clk}
 # hold arcs of the slice's views, 10% long in the flow (common.tcl)

@@ -31,7 +31,7 @@ def digest(paths, command):
 # The slice is not built as a hierarchical block, as the scan shift does, because the
 # fault modules bind into its memories and read the bench from inside it.
 def build(netlists, out):
-    models = cell_models(out)
+    models = cell_models(out, netlists)
     sources = ["tb/lse_tb.sv", "tb/lse_fault_tb.sv", *models, "rtl/macros/fakeram_256x64.v",
                "rtl/macros/fakeregfile_128x64.v", *netlists]
     objects = os.path.join(out, "obj")

@@ -44,7 +44,7 @@ def main():
         print(f"broken: {BROKEN_FLOP} keeps its power-up value")
 
     started = time.time()
-    models = cell_models(paths["out"])
+    models = cell_models(paths["out"], netlists)
     binary = os.path.join(out, "reset_x.vvp")
     command = ["iverilog", "-g2005", "-s", "reset_x_tb", "-o", binary, "tb/reset_x_tb.v", *models,
                "rtl/macros/fakeram_256x64.v", "rtl/macros/fakeregfile_128x64.v", *netlists]

@@ -94,7 +94,16 @@ def expected_lengths(level, paths):
     return lengths, lockups, slice_flops
 
 
-def cell_models(out):
+# every clock gate master that the netlists instantiate
+def gate_masters(netlists):
+    masters = set()
+    for netlist in netlists:
+        with open(netlist) as text:
+            masters.update(re.findall(r"^\s*(ICG\w+_ASAP7_75t_\w+)\s", text.read(), re.M))
+    return sorted(masters)
+
+
+def cell_models(out, netlists):
     models = os.path.join(out, "cells.v")
     script = "source flow/platform.tcl; puts [join [kit_libs TT] \\n]"
     libs = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, cwd=ROOT)
@@ -117,7 +126,27 @@ def cell_models(out):
         target.write(source.read())
     os.remove(generated)
     os.replace(f"{generated}.v", models)
-    return [models] + [os.path.join(ROOT, f"tb/models/ICGx{drive}_ASAP7_75t_R.v") for drive in (1, 5)]
+
+    # Every ICG of the kit has the same pins and function, so a size or flavour that
+    # tb/models lacks takes the ICGx1 model under its own name. In shift, SE holds
+    # every gate open. The other models in tb/models instantiate ICGx1.
+    template = os.path.join(ROOT, "tb/models/ICGx1_ASAP7_75t_R.v")
+    files = [models, need(template)]
+    with open(template) as source:
+        behaviour = source.read()
+    if "module ICGx1_ASAP7_75t_R" not in behaviour:
+        fail(f"{template} has no module ICGx1_ASAP7_75t_R")
+    for master in gate_masters(netlists):
+        if master == "ICGx1_ASAP7_75t_R":
+            continue
+        model = os.path.join(ROOT, f"tb/models/{master}.v")
+        if not os.path.isfile(model):
+            model = os.path.join(out, f"{master}.v")
+            with open(f"{model}.{os.getpid()}", "w") as target:
+                target.write(behaviour.replace("module ICGx1_ASAP7_75t_R", f"module {master}"))
+            os.replace(f"{model}.{os.getpid()}", model)
+        files.append(model)
+    return files
 
 
 # a copy of the netlist with the scan input of one flop tied low
@@ -167,7 +196,7 @@ def main():
     # second, where Icarus took three minutes. At the top the slice is built once
     # as a block of its own, which took a trial top from eight minutes to three.
     started = time.time()
-    models = cell_models(paths["out"])
+    models = cell_models(paths["out"], netlists)
     # Verilator's hierarchical build of the top recursed without end in a folder
     # that was up to date with the same netlists, so every build starts empty.
     build = os.path.join(out, "obj_scan_shift")
