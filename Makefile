@@ -331,6 +331,39 @@ bist-fault-gates-fails:
 
 .PHONY: bist-fault-gates bist-fault-gates-fails
 
+# the clock gate bench outside sign-off, with the project's gate and memory models
+GATE_BENCH := $(BUILD)/gate_bench
+GATE_LIMITS := tests/cases/clock_gates.txt
+GATE_RUN = $(GATE_BENCH)/obj/lse_gate_tb +test=workload +period_ns=0.88889
+
+$(GATE_BENCH)/obj/lse_gate_tb: $(RTL) rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_R.v tb/lse_tb.sv tb/lse_gate_tb.sv
+	mkdir -p $(GATE_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	    -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(GATE_BENCH)/obj --top-module lse_gate_tb -o lse_gate_tb \
+	    $^ > $(GATE_BENCH)/build.log 2>&1
+
+gate-bench: $(GATE_BENCH)/obj/lse_gate_tb
+	$(GATE_RUN) > $(GATE_BENCH)/workload.log
+	grep -e '^gate ' -e '^clock gates:' $(GATE_BENCH)/workload.log
+	grep -v -e '^- ' -e '^$$' $(GATE_BENCH)/workload.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# a limit below a bank gate's share, a gate left out, and an entry for a ninth bank
+gate-bench-fails: $(GATE_BENCH)/obj/lse_gate_tb
+	sed 's/^\(u_slice\*\.u_bank\*\.u_sram\.u_gate  *\)[0-9.]*/\10.40/' $(GATE_LIMITS) > $(GATE_BENCH)/low.txt
+	grep -q '^u_slice\*\.u_bank\*\.u_sram\.u_gate  *0.40 ' $(GATE_BENCH)/low.txt
+	sed '/^u_export\.u_out_gate /d' $(GATE_LIMITS) > $(GATE_BENCH)/missing.txt
+	! cmp -s $(GATE_LIMITS) $(GATE_BENCH)/missing.txt
+	{ cat $(GATE_LIMITS); echo 'u_slice*.u_bank8.u_sram.u_gate 0.60 0.02'; } > $(GATE_BENCH)/extra.txt
+	for limits in low missing extra; do \
+	    $(GATE_RUN) +gate_limits=$(GATE_BENCH)/$$limits.txt > $(GATE_BENCH)/$$limits.log || true; \
+	    grep -q '^BENCH FAIL' $(GATE_BENCH)/$$limits.log || { echo "the gate bench passed $$limits.txt"; exit 1; }; \
+	done
+	grep -m 1 'clock gate u_slice[0-3]\.u_bank[0-7]\.u_sram\.u_gate open in 0\.[0-9]* of the closing burst, above its limit 0\.42' $(GATE_BENCH)/low.log
+	grep -m 1 'clock gate u_export\.u_out_gate (open share [0-9.]*) is not listed' $(GATE_BENCH)/missing.log
+	grep -m 1 'entry u_slice\*\.u_bank8\.u_sram\.u_gate matches no clock gate' $(GATE_BENCH)/extra.log
+
+.PHONY: gate-bench gate-bench-fails
+
 # power by group and by unit of each level, from its sign-off run
 POWER := $(BUILD)/power
 
@@ -480,7 +513,7 @@ integration-tables:
 
 .PHONY: handoff handoff-slice handoff-top check-handoff check-handoff-fails integration-tables
 
-OWN_CHECKS := flat-timing scan-shift reset-x vt-share utilization ir-placements check-bumps bist-fault-gates
+OWN_CHECKS := flat-timing scan-shift reset-x vt-share utilization ir-placements check-bumps bist-fault-gates gate-bench power-units
 OWN_FAILS := $(addsuffix -fails,$(OWN_CHECKS))
 
 # Both levels from the sources to GDS, then sign-off and the own checks. Every step

@@ -59,6 +59,34 @@ plusargs = ["+test=bist_fault +stuck=table5 +expect_fail=table5",
             "+test=bist_fault +stuck=slice1.bank5 +expect_fail=slice1.bank5",
             "+test=saturate"]
 
+# A counter bound into every clock gate cell compares the gate's open cycles in the closing burst
+# with tests/cases/clock_gates.txt. It reaches inside the design, so it stands in a bench of its own.
+[[extra_bench]]
+top = "lse_gate_tb"
+files = ["rtl/lse_alternate.v",
+         "rtl/lse_bist_seq.v",
+         "rtl/lse_credit.v",
+         "rtl/lse_epoch.v",
+         "rtl/lse_export.v",
+         "rtl/lse_hash.v",
+         "rtl/lse_ingress.v",
+         "rtl/lse_match.v",
+         "rtl/lse_pair.v",
+         "rtl/lse_pipe.v",
+         "rtl/lse_replay.v",
+         "rtl/lse_reset_sync.v",
+         "rtl/lse_resolve.v",
+         "rtl/lse_scrub.v",
+         "rtl/lse_sram_2p.v",
+         "rtl/lse_stash.v",
+         "rtl/lse_stats.v",
+         "rtl/lse_top.v",
+         "rtl/lse_top_regs.v",
+         "tb/lse_tb.sv",
+         "tb/lse_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload"]
+
 # The slice on its own ports: a marker one cycle behind a bank update, and markers that meet a running
 # drain, which the top never sends.
 [[extra_bench]]

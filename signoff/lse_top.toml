@@ -48,6 +48,14 @@ plusargs = ["+test=bist_fault +stuck=table5 +expect_fail=table5",
             "+test=bist_fault +stuck=slice1.bank5 +expect_fail=slice1.bank5",
             "+test=saturate"]
 
+# A counter bound into every clock gate cell compares the gate's open cycles in the closing burst
+# with tests/cases/clock_gates.txt. It reaches inside the design, so it stands in a bench of its own.
+[[extra_bench]]
+top = "lse_gate_tb"
+files = ["tb/lse_tb.sv", "tb/lse_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "lse_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
