@@ -36,6 +36,12 @@ set pin_layers {M4 M6}
 set min_layer M2
 set max_layer M6
 set route_threads 12
+# Detailed routing starts only above this setup slack at global route. The worst
+# paths there are the inputs slice_id[*] into node_id, bounded by one clk period from
+# the core tree's mean arrival, which global routing reads long: in run r19 the mean
+# read 286.6 ps at global route and 243.9 ps once routed, and those paths went from
+# -15.1 to +28.8 ps. With register gates the mean is about 19 ps later.
+set route_setup_limit -40.0
 
 # power grid
 set grid_top_layer M6
