@@ -870,9 +870,271 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates are ``ICG`` cells behind the clock-gate wrapper, with SE tied to
-``scan_en``, so every gate is open during shift. Every SRAM clock is gated
-when its memory is idle. The table SRAMs have a separate gate on each of
-their two clock pins.
+``scan_en``, so every gate is open during shift. The wrapper also opens its
+gate while its reset is asserted, so that a synchronous reset reaches the
+flops behind a closed gate. Every SRAM clock is gated when its memory is
+idle, and the table SRAMs have a separate gate on each of their two clock
+pins.
+
+Registers that share a load enable and hold their value in most cycles at
+peak power are gated as a group. A gate's clock pin is reached ahead of its
+registers' clock pins, so its enable has less time than a data input. Every
+enable is therefore taken from registers through a few levels of logic, and
+never from the table compare, a data-path adder or an event-port input. The
+only port in an enable is the slice's ``smp_valid``, which gates the port data
+register of the sample FIFO with no logic in between. Where the enable equals
+the load condition, the registers have no hold multiplexer. Where a register
+must keep its value through a reset that opens the gate (the ring node's held
+write and copies), the load condition stays behind the gate. Registers of the
+ring side are gated on ``ring_clk`` with the ring reset.
+
+The slice has 62 gates, with 3,522 of its 3,736 flops behind them. The top's
+own logic has 89 gates, with 5,914 of its 8,255 flops behind them. Flop counts
+below are from the synthesized netlists. The open share is the fraction of the
+workload's closing-burst cycles (699 ``clk`` cycles, or 156 ``ring_clk``
+cycles for gates on that clock) in which a gate is open, measured on the RTL
+and rounded up to the next hundredth. The clock gate bench reads the same
+figures from ``tests/cases/clock_gates.txt`` and fails a run in which a gate is
+open in more than its figure plus 0.02, or a gate is not listed.
+
+.. list-table:: Slice gates (instance below ``lse_slice``)
+   :header-rows: 1
+   :widths: 30 27 25 8 10
+
+   * - Gate
+     - Enable
+     - Registers
+     - Flops
+     - Open
+   * - ``u_fifo.u_gate_in``
+     - ``smp_valid``
+     - port data
+     - 39
+     - 0.26
+   * - ``u_fifo.g_entry[i].u_gate``, 16
+     - port valid, write pointer at i
+     - FIFO entry i
+     - 39 each
+     - 0.02
+   * - ``u_map.u_gate_s1``
+     - FIFO head valid
+     - first mapping stage
+     - 25
+     - 0.26
+   * - ``u_map.u_gate_s2``
+     - first stage valid
+     - bank, row and epoch of the update
+     - 18
+     - 0.26
+   * - ``u_bankN.u_queue.u_gate``, 8
+     - update valid or pop
+     - queue entries and valid bits
+     - 216 each
+     - 0.09
+   * - ``u_bankN.u_gate_operation``, 8
+     - operation issued
+     - write-back row, count and half selects
+     - 20 each
+     - 0.30
+   * - ``u_bankN.u_gate_drain``, 8
+     - drain write-back
+     - drained counter word
+     - 32 each
+     - 0.26
+   * - ``u_bankN.u_sram.u_gate``, 8
+     - bank access
+     - bank SRAM clock
+     - none
+     - 0.59
+   * - ``u_drain.u_gate_buffer``
+     - beat transfer
+     - drain buffer
+     - 259
+     - 0.26
+   * - ``u_regs.u_gate_samples``
+     - sample counted
+     - ``SAMPLES``
+     - 32
+     - 0.26
+   * - ``u_regs.u_gate_stalls``
+     - FIFO head stalled
+     - ``STALLS``
+     - 32
+     - 0.00
+   * - ``u_regs.u_gate_coalesces``
+     - update coalesced
+     - ``COALESCED``
+     - 32
+     - 0.01
+   * - ``u_regs.u_gate_shift``
+     - ring write to ``SHIFT``
+     - latency shifts
+     - 10
+     - 0.00
+   * - ``u_control.u_gate_clear``
+     - memory clear running
+     - clear row
+     - 8
+     - 0.00
+   * - ``u_ring.u_gate_snapshot``
+     - core side taking a snapshot
+     - snapshot
+     - 108
+     - 0.04
+   * - ``u_ring.u_gate_write``
+     - core side idle, request synchronized
+     - write address and data
+     - 18
+     - 0.04
+   * - ``u_ring.u_gate_frame`` (``ring_clk``)
+     - ring input valid
+     - frame address, data and read word
+     - 47
+     - 0.00
+   * - ``u_ring.u_gate_hold`` (``ring_clk``)
+     - write taken from a frame
+     - held write address and data
+     - 18
+     - 0.00
+   * - ``u_ring.u_gate_copy`` (``ring_clk``)
+     - handshake round done
+     - ring-side copy of the status
+     - 108
+     - 0.15
+
+.. list-table:: Gates of the top's own logic (instance below ``lse_top``)
+   :header-rows: 1
+   :widths: 30 27 25 8 10
+
+   * - Gate
+     - Enable
+     - Registers
+     - Flops
+     - Open
+   * - ``u_pipe.u_replay.g_entry[k].u_gate``, 8
+     - new operation, write pointer at k
+     - replay entry k
+     - 87 each
+     - 0.13
+   * - ``u_pipe.u_stash.g_entry[j].u_gate``, 8
+     - last chain step, entry j chosen
+     - stash entry j with both indexes
+     - 77 each
+     - 0.00
+   * - ``u_pipe.u_gate_victim``
+     - opening event or chain step in the read stage
+     - displacement victim
+     - 63
+     - 0.01
+   * - ``u_pipe.u_resolve.u_gate_chain``
+     - chain step or opening event
+     - chain carry, row, stamp, way and step
+     - 105
+     - 0.01
+   * - ``u_pipe.u_pair.g_slice[k].u_gate``, 4
+     - sample for slice k
+     - sample register of slice k
+     - 39 each
+     - 0.26
+   * - ``u_pipe.u_wayW_slotS.u_read_gate``, 8
+     - table lookup
+     - table SRAM read clock
+     - none
+     - 1.00
+   * - ``u_pipe.u_wayW_slotS.u_write_gate``, 8
+     - table write
+     - table SRAM write clock
+     - none
+     - 0.02 to 0.19
+   * - ``u_export.g_slice[s].g_word[w].u_gate``, 32
+     - drain word w of slice s arriving
+     - merger buffer word
+     - 64 each
+     - 0.13
+   * - ``u_export.u_skid_gate``
+     - beat sent into a full export register
+     - skid register
+     - 268
+     - 1.00
+   * - ``u_export.u_out_gate``
+     - skid valid or a beat to send
+     - export register
+     - 268
+     - 1.00
+   * - ``u_export.u_gate_drain_epoch``
+     - header loaded, no abort
+     - epoch of the drain
+     - 32
+     - 0.00
+   * - ``u_stats.u_gate_snapshot``
+     - epoch marker
+     - counter snapshot and ending epoch
+     - 284
+     - 0.00
+   * - ``u_stats.u_gate_duplicates``, ``_drops``, ``_unmatched``, ``_reclaims``
+     - epoch marker or the counted event
+     - one counter each
+     - 32 each
+     - 0.00
+   * - ``u_stats.u_gate_displacements``
+     - epoch marker or a displacement
+     - ``DISPLACEMENTS``
+     - 16
+     - 0.00
+   * - ``u_stats.u_gate_overruns``
+     - epoch marker or an overrun
+     - ``OVERRUNS``
+     - 8
+     - 0.00
+   * - ``u_epoch.u_gate_number``
+     - epoch flip acknowledged
+     - epoch number
+     - 32
+     - 0.00
+   * - ``u_regs.u_gate_config``
+     - ring write, and the cycle after it
+     - epoch length, timeout, scrub interval and their limited copies
+     - 192
+     - 0.00
+   * - ``u_bist.u_gate_result``
+     - BIST running
+     - table and bank results
+     - 40
+     - 0.00
+   * - ``u_gate_slice_fail``
+     - ``bist_run``
+     - slices' BIST fail bits
+     - 32
+     - 0.00
+   * - ``u_ring_node.u_gate_snapshot``
+     - core side taking a snapshot
+     - snapshot
+     - 397
+     - 0.04
+   * - ``u_ring_node.u_gate_write``
+     - core side idle, request synchronized
+     - write address and data
+     - 40
+     - 0.04
+   * - ``u_ring_node.u_gate_frame`` (``ring_clk``)
+     - ring input valid
+     - frame address, data and read word
+     - 56
+     - 0.00
+   * - ``u_ring_node.u_gate_hold`` (``ring_clk``)
+     - write taken from a frame
+     - held write address and data
+     - 40
+     - 0.00
+   * - ``u_ring_node.u_gate_copy`` (``ring_clk``)
+     - handshake round done
+     - ring-side copy of the status
+     - 397
+     - 0.15
+
+The table SRAMs' read gates are open in every cycle of the burst, because
+every event looks up both buckets. The export's skid and output registers
+load with every beat of a drain, which runs through the whole burst.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1134,6 +1396,16 @@ clock's tree is much smaller than the core clock's, so at both levels a chain of
 buffers at its root brings its mean register arrival to the core tree's. Paths
 between the two domains then need no hold buffers for the difference, and each
 slice's two clock pins are fed at the same time.
+
+Each tree has a trunk of ``BUFx12`` and leaf buffers of ``BUFx6f``, and it is
+built through the register gates. Before the tree is built, every gate is
+placed at the centre of the clock pins that it drives, so that its enable wire
+rather than its gated clock covers the distance, and a register gate takes a
+larger ``ICG`` only where the slew at its flops would pass 60 ps at SS. The SRAM
+gates are taken off the tree while it is built and hung afterwards on a tree
+net that arrives 70 ps ahead of the registers' mean, so that each memory is
+clocked with its registers. A gate more than 30 um from that net gets a
+``BUFx6f`` of its own beside it.
 
 Uncertainty is 27 ps for setup and 8 ps for hold in every mode, with 5% OCV
 on cells and nets and 10% on the SRAMs, whose views are typical only. Port
