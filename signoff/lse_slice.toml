@@ -95,6 +95,40 @@ files = ["tb/lse_slice_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=drain_start", "+test=drain_wait"]
 
+# Reset values of every node through the ring, read beside a BIST of the idle engine
+[[extra_bench]]
+top = "lse_register_tb"
+files = ["rtl/lse_alternate.v",
+         "rtl/lse_bist_seq.v",
+         "rtl/lse_credit.v",
+         "rtl/lse_epoch.v",
+         "rtl/lse_export.v",
+         "rtl/lse_hash.v",
+         "rtl/lse_ingress.v",
+         "rtl/lse_match.v",
+         "rtl/lse_pair.v",
+         "rtl/lse_pipe.v",
+         "rtl/lse_replay.v",
+         "rtl/lse_reset_sync.v",
+         "rtl/lse_resolve.v",
+         "rtl/lse_scrub.v",
+         "rtl/lse_sram_2p.v",
+         "rtl/lse_stash.v",
+         "rtl/lse_stats.v",
+         "rtl/lse_top.v",
+         "rtl/lse_top_regs.v",
+         "tb/lse_tb.sv",
+         "tb/lse_register_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist_fault +expect_fail=none"]
+
+# STALLS counted past 2^15 by one long burst to one bank, on the slice's own ports
+[[extra_bench]]
+top = "lse_slice_stall_tb"
+files = ["tb/lse_register_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stall_flood"]
+
 # The outside of every port keeps 60% of its clock's period, registered at both ends.
 [[timing.port]]
 name = "*"

@@ -56,6 +56,13 @@ files = ["tb/lse_tb.sv", "tb/lse_gate_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload"]
 
+# Reset values of every node through the ring, read beside a BIST of the idle engine
+[[extra_bench]]
+top = "lse_register_tb"
+files = ["tb/lse_tb.sv", "tb/lse_register_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist_fault +expect_fail=none"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "lse_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
