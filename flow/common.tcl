@@ -74,6 +74,11 @@ proc shift_constraints {} {
     # top's scan_in paths untimed in shift (run r11: -2.6 ps at sign-off).
     unset_path_exceptions -from [get_ports -quiet {rst_n ring_rst_n scan_in[*]}]
     read_sdc $root/constraints/$design.shift.sdc
+    # The flow leaves scan_en free in shift too. Held at 1 it holds every clock gate's
+    # SE high, and OpenSTA then passes no clock edge through the gate, so the gated
+    # registers went untimed here while sign-off times them (run r20: the ECO read
+    # -1.4 ps of shift hold on the slice, sign-off -86 ps into u_regs.wr_addr).
+    unset_case_analysis [get_ports scan_en]
 }
 
 # The test mode port is held in both modes, and the repair leaves a held net alone.
