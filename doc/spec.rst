@@ -889,7 +889,7 @@ write and copies), the load condition stays behind the gate. Registers of the
 ring side are gated on ``ring_clk`` with the ring reset.
 
 The slice has 62 gates, with 3,522 of its 3,736 flops behind them. The top's
-own logic has 89 gates, with 5,914 of its 8,255 flops behind them. Flop counts
+own logic has 91 gates, with 5,914 of its 8,257 flops behind them. Flop counts
 below are from the synthesized netlists. The open share is the fraction of the
 workload's closing-burst cycles (699 ``clk`` cycles, or 156 ``ring_clk``
 cycles for gates on that clock) in which a gate is open, measured on the RTL
@@ -1091,10 +1091,10 @@ open in more than its figure plus 0.02, or a gate is not listed.
      - epoch number
      - 32
      - 0.00
-   * - ``u_regs.u_gate_config``
-     - ring write, and the cycle after it
-     - epoch length, timeout, scrub interval and their limited copies
-     - 192
+   * - ``u_regs.u_gate_epoch_len``, ``_timeout``, ``_scrub``
+     - ring write to the register, and the cycle after it
+     - the control register and its limited copy
+     - 64 each
      - 0.00
    * - ``u_bist.u_gate_result``
      - BIST running

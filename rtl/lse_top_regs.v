@@ -29,59 +29,97 @@ module lse_top_regs (
     reg [31:0] timeout;
     reg [31:0] scrub_interval;
     reg        start_pulse;
-    reg        written;
+
+    wire write_epoch_len = wr_valid && (wr_addr == 8'h01);
+    wire write_timeout   = wr_valid && (wr_addr == 8'h02);
+    wire write_scrub     = wr_valid && (wr_addr == 8'h03);
+
+    // the cycle after each write, in which its limit loads
+    reg written_epoch_len;
+    reg written_timeout;
+    reg written_scrub;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            start_pulse <= 1'b0;
-            written     <= 1'b0;
+            start_pulse       <= 1'b0;
+            written_epoch_len <= 1'b0;
+            written_timeout   <= 1'b0;
+            written_scrub     <= 1'b0;
         end else begin
-            start_pulse <= wr_valid && (wr_addr == 8'h04) && wr_data[0];
-            written     <= wr_valid;
+            start_pulse       <= wr_valid && (wr_addr == 8'h04) && wr_data[0];
+            written_epoch_len <= write_epoch_len;
+            written_timeout   <= write_timeout;
+            written_scrub     <= write_scrub;
         end
     end
 
-    // The control registers and their limits change only in a ring write and the cycle after it,
-    // so one gate serves both.
-    wire config_clk;
+    // One gate for each control register and its limit, which change only in a ring write to
+    // that register and the cycle after it. Each group then sits beside its own consumer: under
+    // one gate the three spread over the spine, and their gated clock came 86 ps after the
+    // scrub timer's at global route.
+    wire epoch_len_clk;
+    wire timeout_clk;
+    wire scrub_clk;
 
-    lse_clock_gate u_gate_config (
+    lse_clock_gate u_gate_epoch_len (
         .clk    (clk),
-        .enable (wr_valid | written),
+        .enable (write_epoch_len | written_epoch_len),
         .rst_n  (rst_n),
         .scan_en(scan_en),
-        .gclk   (config_clk)
+        .gclk   (epoch_len_clk)
     );
 
-    always @(posedge config_clk) begin
-        if (!rst_n) begin
-            epoch_len      <= 32'h0010_0000;
-            timeout        <= 32'h4000_0000;
-            scrub_interval <= 32'h0010_0000;
-        end else begin
-            if (wr_valid && wr_addr == 8'h01)
-                epoch_len <= wr_data;
-            if (wr_valid && wr_addr == 8'h02)
-                timeout <= wr_data;
-            if (wr_valid && wr_addr == 8'h03)
-                scrub_interval <= wr_data;
-        end
-    end
+    lse_clock_gate u_gate_timeout (
+        .clk    (clk),
+        .enable (write_timeout | written_timeout),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (timeout_clk)
+    );
+
+    lse_clock_gate u_gate_scrub (
+        .clk    (clk),
+        .enable (write_scrub | written_scrub),
+        .rst_n  (rst_n),
+        .scan_en(scan_en),
+        .gclk   (scrub_clk)
+    );
 
     // limits, registered so that the compares stay off the consumers' paths
     reg [31:0] epoch_len_limited;
     reg [31:0] timeout_limited;
     reg [31:0] scrub_limited;
 
-    always @(posedge config_clk) begin
+    always @(posedge epoch_len_clk) begin
         if (!rst_n) begin
+            epoch_len         <= 32'h0010_0000;
             epoch_len_limited <= 32'h0010_0000;
-            timeout_limited   <= 32'h4000_0000;
-            scrub_limited     <= 32'h0010_0000;
         end else begin
+            if (write_epoch_len)
+                epoch_len <= wr_data;
             epoch_len_limited <= (epoch_len < 32'd2048) ? 32'd2048 : epoch_len;
-            timeout_limited   <= (timeout > 32'h8000_0000) ? 32'h8000_0000 : timeout;
-            scrub_limited     <= (scrub_interval < 32'd16) ? 32'd16 : scrub_interval;
+        end
+    end
+
+    always @(posedge timeout_clk) begin
+        if (!rst_n) begin
+            timeout         <= 32'h4000_0000;
+            timeout_limited <= 32'h4000_0000;
+        end else begin
+            if (write_timeout)
+                timeout <= wr_data;
+            timeout_limited <= (timeout > 32'h8000_0000) ? 32'h8000_0000 : timeout;
+        end
+    end
+
+    always @(posedge scrub_clk) begin
+        if (!rst_n) begin
+            scrub_interval <= 32'h0010_0000;
+            scrub_limited  <= 32'h0010_0000;
+        end else begin
+            if (write_scrub)
+                scrub_interval <= wr_data;
+            scrub_limited <= (scrub_interval < 32'd16) ? 32'd16 : scrub_interval;
         end
     end
 
