@@ -28,7 +28,9 @@ tree and routing of the top stand; its rows give the commit and figures of its
 last ``make signoff``, on which the record and release runs were made. Run r19
 is ``make signoff`` from a clean checkout with an empty ``build/``, started
 twice at one commit; its rows give that commit and the figures of each
-level's sign-off in it.
+level's sign-off in it. Run r20 is the first layout with register clock gates,
+by ``make signoff`` in a clone of 73ae047; its slice row is sign-off's and its
+top row the global-route stage's after repair, where the run stopped.
 
 The RTL was frozen at commit 288d3d8, with the slice's die at 196.938 x
 91.530 um (core 194.778 x 89.370 um) and the top's at 403.000 x 270.000 um
@@ -59,6 +61,8 @@ r18     slice   1506c23   final   15.6       0          6.8        0          0 
 r18     top     1506c23   final   3.8        0          3.8        0          0       7,278
 r19     slice   4e80a80   final   15.6       0          6.8        0          0       3,519
 r19     top     4e80a80   final   3.8        0          3.8        0          0       7,278
+r20     slice   73ae047   final   3.3        0          -86.1      0          0       3,350
+r20     top     73ae047   groute  -85.1      -1,774     2.3        0          n/a     n/a
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 
 .. toctree::
@@ -79,3 +83,4 @@ r19     top     4e80a80   final   3.8        0          3.8        0          0 
    r17_clean_build
    r18_port_references
    r19_clean_build
+   r20_clock_gating
