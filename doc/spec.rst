@@ -1226,6 +1226,11 @@ spine-facing edge. The sample FIFO, bucket mapping and drain buffer sit at the
 centre of the spine-facing edge, which holds all 151 slice pins. The
 utilization script checks the routed slice.
 
+The floorplan script derives the outline from the synthesized netlist in
+every build, with the bank row fixing the width. At RTL freeze the slice was
+196.938 x 91.530 um. With the register clock gates, whose netlist has 2,342
+fewer cells, it is 196.938 x 89.100 um (core 194.778 x 86.940 um, run r20).
+
 Top outline
 ~~~~~~~~~~~
 
@@ -1235,6 +1240,10 @@ horizontal spine about 55 um tall and two below it, so the width is
 263 um, with the rest in the core margins. Channels between slices are at most
 10 um. The lower slices are mirrored about the x axis (``MX``) so that every
 slice's pins face the spine.
+
+The die stays 403 x 270 um as the slices shrink, and the spine takes the
+height that the two rows leave, 91.8 um with the slices of run r20. The bumps
+and the grid's straps therefore keep their places.
 
 .. list-table:: Slice placement
    :header-rows: 1
