@@ -13,19 +13,19 @@ lse_slice,bench_one_latency_sample_rate,1
 lse_slice,bench_one_slice_sample_rate,1
 lse_slice,bench_queue_burst,24
 lse_slice,bench_sample_rate,1
-lse_slice,cell_area_um2,3519
-lse_slice,core_area_um2,17407.3
-lse_slice,die_area_um2,18025.7
+lse_slice,cell_area_um2,3360.08
+lse_slice,core_area_um2,16934
+lse_slice,die_area_um2,17547.2
 lse_slice,excepted_endpoints,270
 lse_slice,exceptions,8
-lse_slice,hold_slack_ns,0.006829
+lse_slice,hold_slack_ns,0.005202
 lse_slice,max_delays_ns,0.888889
 lse_slice,period_ns,0.888889
-lse_slice,power_mw,26.081
-lse_slice,setup_slack_ns,0.01564
-lse_slice,synth_cells,23509
-lse_slice,timed_endpoints,16338
-lse_slice,wire_length_um,134288
+lse_slice,power_mw,17.9422
+lse_slice,setup_slack_ns,0.003429
+lse_slice,synth_cells,21167
+lse_slice,timed_endpoints,16430
+lse_slice,wire_length_um,133441
 lse_top,bench_burst_drain_overlap,0.999
 lse_top,bench_burst_end_ns,4511.7
 lse_top,bench_burst_start_ns,3890.3
