@@ -21,10 +21,13 @@ set macro_halo 1.0
 # The core is as wide as the bank row, and its height follows from the area at the
 # final utilization: (banks + cells x (1 + growth) + hold buffers + taps) / utilization.
 # The plan's estimate of 26,000 cells of 0.15 um2 gives 195 x 104 um. The first
-# routed slice, sized with 15% growth, came to 51.5%, so the growth beyond the hold
-# buffers is set to the 7% that brings the same cells to 53%.
+# routed slice, sized with 15% growth, came to 51.5%, and 7% brought the same cells
+# to 53%. The gated slice grows more from its netlist to routing, because its shift
+# repair now reaches the registers behind gates: sized with 7% it came to 53.56% in
+# run r21 (2,853.2 um2 of cells at the floorplan, 3,451.6 um2 routed), so the growth
+# is 10%, about four more rows.
 set target_utilization 0.53
-set growth 0.07
+set growth 0.10
 set hold_buffers_per_input 5
 set bank_inputs 74
 set min_logic_band 30.0
