@@ -30,7 +30,9 @@ is ``make signoff`` from a clean checkout with an empty ``build/``, started
 twice at one commit; its rows give that commit and the figures of each
 level's sign-off in it. Run r20 is the first layout with register clock gates,
 by ``make signoff`` in a clone of 73ae047; its slice row is sign-off's and its
-top row the global-route stage's after repair, where the run stopped.
+top row the global-route stage's after repair, where the run stopped. Run r21's slice row is sign-off's on the slice that
+``make`` rebuilt at 5fa9f2e; its top row is sign-off's timing on the routed
+database of a scratch build, before any ECO repair.
 
 The RTL was frozen at commit 288d3d8, with the slice's die at 196.938 x
 91.530 um (core 194.778 x 89.370 um) and the top's at 403.000 x 270.000 um
@@ -63,6 +65,8 @@ r19     slice   4e80a80   final   15.6       0          6.8        0          0 
 r19     top     4e80a80   final   3.8        0          3.8        0          0       7,278
 r20     slice   73ae047   final   3.3        0          -86.1      0          0       3,350
 r20     top     73ae047   groute  -85.1      -1,774     2.3        0          n/a     n/a
+r21     slice   5fa9f2e   final   3.4        0          5.2        0          0       3,360
+r21     top     5fa9f2e   route   -36.2      -256       -25.2      0          0       n/a
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 
 .. toctree::
@@ -84,3 +88,4 @@ r20     top     73ae047   groute  -85.1      -1,774     2.3        0          n/
    r18_port_references
    r19_clean_build
    r20_clock_gating
+   r21_slice_and_top_trial

@@ -1,5 +1,5 @@
 r20: register clock gating, the slice signed off but for its record, the top stopped at global route
-===================================================================================================
+====================================================================================================
 
 Run r20 is the first layout of both levels with their registers behind clock
 gates (commit 3ea00eb) and the clock tree built through the gates
@@ -122,7 +122,7 @@ open share.
 Top
 ---
 
-The top's own logic synthesized to 37,172 cells (40,717 in release 1.0).
+The top's own logic synthesized to 37,041 cells (40,717 in release 1.0).
 
 =================================== ========== ========== ==========
 Stage                               WNS (ps)   TNS (ps)   Hold (ps)
