@@ -84,7 +84,9 @@ global route, before repair         -135.7                -20.5
 global route                        -23.0                 -9.0
 =================================== ========== ========== ==========
 
-Detailed routing ended with no violations.
+Detailed routing ended with no violations. ``runs/r21_top_route.png`` is the
+routed top of this scratch build (``scripts/layout_png.py`` on its DEF, with
+the slice's LEF).
 
 Global route came out at -23.0 ps, against -85.1 ps in run r20 and -23.6 ps in
 run r19, so the split gates cured the miss. Sign-off's ``slack``, ``power``
