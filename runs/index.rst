@@ -32,7 +32,8 @@ level's sign-off in it. Run r20 is the first layout with register clock gates,
 by ``make signoff`` in a clone of 73ae047; its slice row is sign-off's and its
 top row the global-route stage's after repair, where the run stopped. Run r21's slice row is sign-off's on the slice that
 ``make`` rebuilt at 5fa9f2e; its top row is sign-off's timing on the routed
-database of a scratch build, before any ECO repair.
+database of a scratch build, before any ECO repair. Run r22 is the slice
+rebuilt by ``make`` at ff1aa88 with sign-off's figures, in run r21's record.
 
 The RTL was frozen at commit 288d3d8, with the slice's die at 196.938 x
 91.530 um (core 194.778 x 89.370 um) and the top's at 403.000 x 270.000 um
@@ -67,6 +68,7 @@ r20     slice   73ae047   final   3.3        0          -86.1      0          0 
 r20     top     73ae047   groute  -85.1      -1,774     2.3        0          n/a     n/a
 r21     slice   5fa9f2e   final   3.4        0          5.2        0          0       3,360
 r21     top     5fa9f2e   route   -36.2      -256       -25.2      0          0       n/a
+r22     slice   ff1aa88   final   3.9        0          4.3        0          0       3,344
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 
 .. toctree::

@@ -1,5 +1,5 @@
-r21: the gated slice signed off, and the top routed in a trial
-==============================================================
+r21 and r22: the gated slice signed off, and the top routed in a trial
+======================================================================
 
 Run r21 rebuilt the slice by ``make gds-slice abstract-slice`` at commit
 5fa9f2e, in the clone and build folder of run r20, and signed it off. Commit
@@ -66,8 +66,33 @@ The floorplan had sized the core for 52.9%, allowing 3,268.7 um2 of routed
 cells (2,853.2 um2 at the floorplan with release 1.0's 7% of growth, and the
 hold buffers), and the gated slice came to 3,451.6 um2, since its shift hold
 repair now reaches every gated register. Commit ff1aa88 sizes it with 10%, which gives a
-core 3 rows taller (196.938 x 89.910 um); that build had reached routing, and
-was not checked, when this record was written.
+core 3 rows taller (196.938 x 89.910 um).
+
+The slice at ff1aa88 (run r22)
+------------------------------
+
+``make gds-slice abstract-slice`` rebuilt the slice at ff1aa88 in the same
+clone and build folder, from its floorplan on, and sign-off passed it with the
+figures that run r21 recorded (within their 2%):
+
+.. code-block:: text
+
+   lse_slice utilization 52.97% (cells 3436.3 um2, macros 5617.9 um2, core 17091.8 um2), target 53%
+   SIGNOFF PASS lse_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+=========================== ==============
+Figure                      r22
+=========================== ==============
+setup, all corners          +3.9 ps
+hold, all modes, corners    +4.3 ps
+power at peak               17.88 mW
+static IR drop, worst rail  0.33%
+die                         17,706.7 um2
+cell area                   3,344.3 um2
+=========================== ==============
+
+The utilization line is ``scripts/utilization.tcl`` on that layout, whose
+channel lines read the top of run r21, not a top built on this slice.
 
 Top on the repaired slice
 -------------------------
