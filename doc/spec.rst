@@ -1229,7 +1229,7 @@ utilization script checks the routed slice.
 The floorplan script derives the outline from the synthesized netlist in
 every build, with the bank row fixing the width. At RTL freeze the slice was
 196.938 x 91.530 um. With the register clock gates, whose netlist has 2,342
-fewer cells, it is 196.938 x 89.100 um (core 194.778 x 86.940 um, run r20).
+fewer cells, it is 196.938 x 89.910 um (core 194.778 x 87.750 um, run r22).
 
 Top outline
 ~~~~~~~~~~~
@@ -1242,7 +1242,7 @@ horizontal spine about 55 um tall and two below it, so the width is
 slice's pins face the spine.
 
 The die stays 403 x 270 um as the slices shrink, and the spine takes the
-height that the two rows leave, 91.8 um with the slices of run r20. The bumps
+height that the two rows leave, 90.2 um with the slices of run r22. The bumps
 and the grid's straps therefore keep their places.
 
 .. list-table:: Slice placement

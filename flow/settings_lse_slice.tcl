@@ -25,7 +25,7 @@ set macro_halo 1.0
 # to 53%. The gated slice grows more from its netlist to routing, because its shift
 # repair now reaches the registers behind gates: sized with 7% it came to 53.56% in
 # run r21 (2,853.2 um2 of cells at the floorplan, 3,451.6 um2 routed), so the growth
-# is 10%, about four more rows.
+# is 10%, which gave three more rows and 52.97% in run r22.
 set target_utilization 0.53
 set growth 0.10
 set hold_buffers_per_input 5

@@ -30,8 +30,8 @@ is ``make signoff`` from a clean checkout with an empty ``build/``, started
 twice at one commit; its rows give that commit and the figures of each
 level's sign-off in it. Run r20 is the first layout with register clock gates,
 by ``make signoff`` in a clone of 73ae047; its slice row is sign-off's and its
-top row the global-route stage's after repair, where the run stopped. Run r21's slice row is sign-off's on the slice that
-``make`` rebuilt at 5fa9f2e; its top row is sign-off's timing on the routed
+top row the global-route stage's after repair, where the run stopped. Run
+r21's slice row is sign-off's on the slice that ``make`` rebuilt at 5fa9f2e; its top row is sign-off's timing on the routed
 database of a scratch build, before any ECO repair. Run r22 is the slice
 rebuilt by ``make`` at ff1aa88 with sign-off's figures, in run r21's record.
 
