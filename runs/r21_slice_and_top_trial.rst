@@ -93,6 +93,8 @@ cell area                   3,344.3 um2
 
 The utilization line is ``scripts/utilization.tcl`` on that layout, whose
 channel lines read the top of run r21, not a top built on this slice.
+``runs/r22_slice_final.png`` is the layout picture of this slice
+(``scripts/layout_png.py`` on its final DEF).
 
 Top on the repaired slice
 -------------------------
