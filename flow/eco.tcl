@@ -76,6 +76,131 @@ proc crossing_uncertainty {value} {
     set_clock_uncertainty -hold $value -from [get_clocks clk] -to [get_clocks ring_clk]
 }
 
+# repair_timing -hold sizes each hold buffer as if it drove the whole net into the
+# register, and on a long wire from an input buffer that delay at SS exceeds the setup
+# slack, so it inserts none: on the routed top of run r21 it left 119 endpoints, the
+# worst -12.4 ps at u_pipe.slot_op[85] from evt_data[5], whose setup slack was 64 ps.
+# A buffer at the register's own pin drives only that pin. The port registers behind
+# the ungated tree are clocked about 60 ps after the reference register at FF and 40 ps
+# before it at SS, so a buffer costs their setup about twice what it gives their hold,
+# and the path is then sped up where setup became the worse slack (speed_up_path). The
+# buffer and the swaps stay only if the worse of the pin's setup and hold slacks
+# improves.
+set hold_cell BUFx2_ASAP7_75t_R
+source $flow_dir/vt_swap.tcl
+proc pin_slack {pin side} {
+    get_property [lindex [find_timing_paths -path_delay $side -to $pin] 0] slack
+}
+proc pin_worst {pin} {
+    expr {min([pin_slack $pin max], [pin_slack $pin min])}
+}
+
+# A swap to SLVT gains a port path about four times as much setup at SS as it costs
+# hold at FF, where a hold buffer gains hold at about half its cost in setup (the top
+# of run r21: swapping a hold buffer from RVT to LVT gave 7.4 ps of setup for 1.9 ps of
+# hold). While setup is the worse of the pin's slacks, the slowest cell with a single
+# load on its worst setup path takes the SLVT flavour of its master, as long as the
+# worse slack improves. The swaps made are returned as instance and old master.
+proc speed_up_path {pin} {
+    set swaps {}
+    set current [pin_worst $pin]
+    while {[pin_slack $pin max] < [pin_slack $pin min]} {
+        set best ""
+        set best_delay -1
+        set arrival 0
+        foreach point [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] points] {
+            set point_pin [get_property $point pin]
+            set time [get_property $point arrival]
+            set delay [expr {$time - $arrival}]
+            set arrival $time
+            if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} continue
+            set inst [sta::sta_to_db_inst [$point_pin instance]]
+            if {[faster_master $inst] eq "NULL" || [[[$inst getFirstOutput] getNet] getITermCount] != 2} continue
+            if {$delay > $best_delay} {
+                set best $inst
+                set best_delay $delay
+            }
+        }
+        if {$best eq ""} break
+        set old [$best getMaster]
+        $best swapMaster [faster_master $best]
+        set now [pin_worst $pin]
+        if {$now < $current + 0.2} {
+            $best swapMaster $old
+            break
+        }
+        set current $now
+        lappend swaps $best $old
+    }
+    return $swaps
+}
+
+proc mend_hold_at_pins {hold_margin rounds} {
+    global hold_cell
+    set block [ord::get_db_block]
+    set added 0
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set inserted 0
+        # an edit invalidates the paths found before it, so only their pins are kept
+        set pins [lmap path [find_timing_paths -path_delay min -group_path_count 10000 \
+            -endpoint_path_count 1 -slack_max $hold_margin] {get_property $path endpoint}]
+        foreach pin $pins {
+            if {[get_property $pin is_port]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set net [$iterm getNet]
+            set box [$iterm getBBox]
+            set before [pin_worst $pin]
+            set index 0
+            while {[$block findInst hold_pin_$index] ne "NULL"} {
+                incr index
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_cell] hold_pin_$index]
+            $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block hold_pin_${index}_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $iterm disconnect
+            $iterm connect $output
+            set swaps [speed_up_path $pin]
+            if {[pin_worst $pin] < $before + 0.5} {
+                for {set i [expr {[llength $swaps] - 2}]} {$i >= 0} {incr i -2} {
+                    [lindex $swaps $i] swapMaster [lindex $swaps [expr {$i + 1}]]
+                }
+                $iterm disconnect
+                $iterm connect $net
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+                continue
+            }
+            incr swapped [expr {[llength $swaps] / 2}]
+            incr inserted
+        }
+        incr added $inserted
+        if {$inserted == 0} break
+    }
+    puts [format "eco: %d hold buffers at register pins and %d cells swapped to SLVT, hold now %.1f ps, setup %.1f ps" \
+        $added $swapped [worst min] [worst max]]
+}
+
+# Where setup misses, the same swaps are made on the worst path into each register,
+# while setup stays the worse of its slacks and the worse slack improves. At the top's
+# event port the route stage's hold repair had strung eight hold buffers ahead of
+# port_key[100] (run r23: -42.5 ps of setup at global route).
+proc speed_up_setup_pins {} {
+    set swapped 0
+    set pins [lmap path [find_timing_paths -path_delay max -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max 0.0] {get_property $path endpoint}]
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        incr swapped [expr {[llength [speed_up_path $pin]] / 2}]
+    }
+    puts [format "eco: %d cells swapped to SLVT on setup paths, setup now %.1f ps, hold %.1f ps" \
+        $swapped [worst max] [worst min]]
+}
+
 set setup [worst max]
 set hold [worst min]
 set slews [sta::max_slew_violation_count]
@@ -103,6 +228,8 @@ if {min($setup, $hold, $shift_hold) < 0 || $slews > 0 || $trims > 0} {
     # round and global routing ended congested.
     set eco_hold_margin [expr {$hold_margin / 2}]
     repair_timing -hold -hold_margin $eco_hold_margin
+    mend_hold_at_pins 3.0 4
+    speed_up_setup_pins
     shift_constraints
     crossing_uncertainty 28.0
     # The functional bound on clk to ring_clk paths also covers the inputs into
@@ -161,7 +288,6 @@ if {$block_masters ne ""} {
 # the top of run r17 lost them (32,123 M2 minimum area markers in sign-off), so the
 # swaps are written down and made on the written database in a session of its own
 # (vt_apply.tcl).
-source $flow_dir/vt_swap.tcl
 set swaps [swap_vt_setup 3.0 [expr {$hold_margin / 2}] 20]
 set file [open $out/6_final.swaps w]
 foreach {name master} $::vt_swaps {
