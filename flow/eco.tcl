@@ -185,20 +185,77 @@ proc mend_hold_at_pins {hold_margin rounds} {
         $added $swapped [worst min] [worst max]]
 }
 
+# A register pin with a setup miss gets a buffer beside its net's driver, which then
+# drives only the buffer: the top's d_opened registers sit far from the logic
+# that loads them, and a one-fold AOI21 drove the wire to d_opened[14] with a slew of
+# 175 ps at SS, which also lengthened the register's setup time (run r23, before the
+# ECO). The buffer is kept in the size that gives the pin the best of the worse of its
+# setup and hold slacks, if that improves on no buffer.
+set drive_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+proc buffer_slow_pin {pin} {
+    global drive_cells
+    set points [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] points]
+    if {[llength $points] < 2} {
+        return 0
+    }
+    set driver_pin [get_property [lindex $points end-1] pin]
+    if {[get_property $driver_pin is_port]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set box [[sta::sta_to_db_pin $driver_pin] getBBox]
+    set before [pin_worst $pin]
+    set index 0
+    while {[$block findInst drive_pin_$index] ne "NULL"} {
+        incr index
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $drive_cells 0]] drive_pin_$index]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block drive_pin_${index}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    set best ""
+    set best_slack [expr {$before + 0.5}]
+    foreach cell $drive_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set slack [pin_worst $pin]
+        if {$slack > $best_slack} {
+            set best $cell
+            set best_slack $slack
+        }
+    }
+    if {$best eq ""} {
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        return 0
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    return 1
+}
+
 # Where setup misses, the same swaps are made on the worst path into each register,
 # while setup stays the worse of its slacks and the worse slack improves. At the top's
 # event port the route stage's hold repair had strung eight hold buffers ahead of
 # port_key[100] (run r23: -42.5 ps of setup at global route).
 proc speed_up_setup_pins {} {
     set swapped 0
+    set buffered 0
     set pins [lmap path [find_timing_paths -path_delay max -group_path_count 10000 \
         -endpoint_path_count 1 -slack_max 0.0] {get_property $path endpoint}]
     foreach pin $pins {
         if {[get_property $pin is_port]} continue
+        incr buffered [buffer_slow_pin $pin]
         incr swapped [expr {[llength [speed_up_path $pin]] / 2}]
     }
-    puts [format "eco: %d cells swapped to SLVT on setup paths, setup now %.1f ps, hold %.1f ps" \
-        $swapped [worst max] [worst min]]
+    puts [format "eco: %d slow register nets buffered and %d cells swapped to SLVT on setup paths, setup now %.1f ps, hold %.1f ps" \
+        $buffered $swapped [worst max] [worst min]]
 }
 
 set setup [worst max]

@@ -46,8 +46,13 @@ define_pdn_grid -name tables -voltage_domains CORE -macro -cells $table_master \
 add_pdn_connect -grid tables -layers {M4 M5}
 
 # slices
-# A slice's supply pins are its M6 straps, which the top's M7 straps cross.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells lse_slice
+# A slice's supply pins are its M6 straps, which the top's M7 straps cross. The halo
+# keeps the spine's M5 straps 1 um from the slices, as the rows are: without it, with
+# the upper slices' lower edge on an odd row (y = 180.090 um, run r23), one net's
+# straps ran on to 0.153 um under the edge, and detailed routing left 23 M5 spacing
+# and short markers there on the wires into the slices' pins.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells lse_slice \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # the bump map that the integration notes hand on
