@@ -139,7 +139,7 @@ $(TOP)/3_place.odb: $(TOP)/place.inputs
 	cat $(@D)/3_place.size.txt
 
 # The slices' clock pins are fed by chains that the latency of their views sets.
-$(TOP)/cts.inputs: $(TOP)/3_place.odb $(SLICE)/lse_slice.lef $(wildcard $(SLICE)/lse_slice_*.latency) flow/cts.tcl flow/stitch.tcl flow/balance.tcl flow/root_delay.tcl flow/sram_gates.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/cts.inputs: $(TOP)/3_place.odb $(SLICE)/lse_slice.lef $(wildcard $(SLICE)/lse_slice_*.latency) flow/cts.tcl flow/stitch.tcl flow/balance.tcl flow/clock_leaves.tcl flow/root_delay.tcl flow/sram_gates.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(inputs)
 $(TOP)/4_cts.odb: $(TOP)/cts.inputs
 	$(call run_openroad,lse_top,flow/cts.tcl)

@@ -2,7 +2,17 @@
 # A block's clock pins were kept off the tree. Each is fed by a chain of its own,
 # long enough that the registers inside, at the latency that the block's view gives,
 # meet the mean arrival of the top's registers at the slow corner.
+# The slow clock leaves are split first, since the chains aim at the registers' mean
+# arrival with the leaf buffers in place.
+source $flow_dir/clock_leaves.tcl
+
 set root_buffer BUFx12_ASAP7_75t_L
+# The blocks' own feeds are SLVT BUFx16f. With BUFx12 in LVT the repeaters alone
+# brought the pins of the upper slices to 220 to 225 ps at SS, 45 to 50 ps after
+# their target of 175.4 ps (run r24's tree, which repeated run r23's). Swapped to
+# BUFx16f in SLVT on that tree they reached 176 to 181 ps, and the lower slices 142
+# to 153 ps, below the target, where their chains take over.
+set pin_feed_buffer BUFx16f_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_L
 set offset 1.0
 
@@ -36,8 +46,8 @@ proc port_place {net} {
 # stands at the end. Without it, the wire from the last repeater into a slice's clock
 # pin was 71 um long, and the pin's slew of 85 ps at FF slowed the slice's own tree
 # beyond what its view assumes (run r13, hold at u_slice1/smp_data[20]).
-proc feed_from_port {pin port_x port_y end_x end_y} {
-    global repeater_span root_buffer
+proc feed_from_port {pin port_x port_y end_x end_y master_name} {
+    global repeater_span
     set rise [expr {abs($end_y - $port_y)}]
     set length [expr {$rise + abs($end_x - $port_x)}]
     set spans [expr {max(1, int(ceil($length / $repeater_span)))}]
@@ -51,7 +61,7 @@ proc feed_from_port {pin port_x port_y end_x end_y} {
             set x [expr {$port_x + ($end_x > $port_x ? 1 : -1) * ($along - $rise)}]
             set y $end_y
         }
-        add_buffer $pin $root_buffer $x $y
+        add_buffer $pin $master_name $x $y
     }
     return $repeaters
 }
@@ -66,7 +76,7 @@ foreach {pin net} $block_clocks {
     foreach tree_root [$net getITerms] {
         if {![$tree_root isInputSignal]} continue
         lassign [[$tree_root getInst] getLocation] x y
-        feed_from_port $tree_root $port_x $port_y [expr {$x / double($units)}] [expr {$y / double($units)}]
+        feed_from_port $tree_root $port_x $port_y [expr {$x / double($units)}] [expr {$y / double($units)}] $root_buffer
     }
 }
 estimate_parasitics -placement
@@ -89,7 +99,7 @@ foreach {pin net} $block_clocks {
         set end_y [expr {double([$box yMax]) / $units + $offset}]
     }
     dict set places $pin [list $end_x $end_y]
-    dict set counts $pin [feed_from_port $pin $port_x $port_y $end_x $end_y]
+    dict set counts $pin [feed_from_port $pin $port_x $port_y $end_x $end_y $pin_feed_buffer]
     dict set steps $pin 0.0
 }
 estimate_parasitics -placement
