@@ -135,9 +135,36 @@ proc speed_up_path {pin} {
     return $swaps
 }
 
+# A buffer named base_N, with the first free N, in the middle of box, between a
+# register's input pin and the pin's net. Returns the buffer, its output net and the
+# pin's old net, which remove_pin_buffer takes to undo it.
+proc insert_pin_buffer {base master_name iterm box} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst ${base}_$index] ne "NULL"} {
+        incr index
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${base}_$index]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [$iterm getNet]
+    set output [odb::dbNet_create $block ${base}_${index}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    return [list $buffer $output $net]
+}
+
+proc remove_pin_buffer {iterm buffer output net} {
+    $iterm disconnect
+    $iterm connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 proc mend_hold_at_pins {hold_margin rounds} {
     global hold_cell
-    set block [ord::get_db_block]
     set added 0
     set swapped 0
     for {set round 0} {$round < $rounds} {incr round} {
@@ -149,30 +176,14 @@ proc mend_hold_at_pins {hold_margin rounds} {
             if {[get_property $pin is_port]} continue
             set iterm [sta::sta_to_db_pin $pin]
             if {[$iterm getIoType] ne "INPUT"} continue
-            set net [$iterm getNet]
-            set box [$iterm getBBox]
             set before [pin_worst $pin]
-            set index 0
-            while {[$block findInst hold_pin_$index] ne "NULL"} {
-                incr index
-            }
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_cell] hold_pin_$index]
-            $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-            $buffer setPlacementStatus PLACED
-            set output [odb::dbNet_create $block hold_pin_${index}_net]
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
-            $iterm disconnect
-            $iterm connect $output
+            set inserted_buffer [insert_pin_buffer hold_pin $hold_cell $iterm [$iterm getBBox]]
             set swaps [speed_up_path $pin]
             if {[pin_worst $pin] < $before + 0.5} {
                 for {set i [expr {[llength $swaps] - 2}]} {$i >= 0} {incr i -2} {
                     [lindex $swaps $i] swapMaster [lindex $swaps [expr {$i + 1}]]
                 }
-                $iterm disconnect
-                $iterm connect $net
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $output
+                remove_pin_buffer $iterm {*}$inserted_buffer
                 continue
             }
             incr swapped [expr {[llength $swaps] / 2}]
@@ -202,23 +213,11 @@ proc buffer_slow_pin {pin} {
     if {[get_property $driver_pin is_port]} {
         return 0
     }
-    set block [ord::get_db_block]
     set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    set box [[sta::sta_to_db_pin $driver_pin] getBBox]
     set before [pin_worst $pin]
-    set index 0
-    while {[$block findInst drive_pin_$index] ne "NULL"} {
-        incr index
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $drive_cells 0]] drive_pin_$index]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block drive_pin_${index}_net]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $iterm disconnect
-    $iterm connect $output
+    set inserted_buffer [insert_pin_buffer drive_pin [lindex $drive_cells 0] $iterm \
+        [[sta::sta_to_db_pin $driver_pin] getBBox]]
+    set buffer [lindex $inserted_buffer 0]
     set best ""
     set best_slack [expr {$before + 0.5}]
     foreach cell $drive_cells {
@@ -230,10 +229,7 @@ proc buffer_slow_pin {pin} {
         }
     }
     if {$best eq ""} {
-        $iterm disconnect
-        $iterm connect $net
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
+        remove_pin_buffer $iterm {*}$inserted_buffer
         return 0
     }
     $buffer swapMaster [[ord::get_db] findMaster $best]
