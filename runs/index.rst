@@ -34,6 +34,12 @@ top row the global-route stage's after repair, where the run stopped. Run
 r21's slice row is sign-off's on the slice that ``make`` rebuilt at 5fa9f2e; its top row is sign-off's timing on the routed
 database of a scratch build, before any ECO repair. Run r22 is the slice
 rebuilt by ``make`` at ff1aa88 with sign-off's figures, in run r21's record.
+Runs r23 and r24 are ``make signoff`` from an empty build folder. Run r23
+started at f47e1e6 and went on from the top's ECO stage at 4b5a723. Run r24
+built the slice at 89cdc84, the top's tree at 84e1b66, and went on from the
+routed top at 5b04860. Their rows are sign-off's figures, with the commit of
+the last restart. Run r23's top has no layout picture, since its build folder
+was lost with its machine.
 
 The RTL was frozen at commit 288d3d8, with the slice's die at 196.938 x
 91.530 um (core 194.778 x 89.370 um) and the top's at 403.000 x 270.000 um
@@ -69,6 +75,10 @@ r20     top     73ae047   groute  -85.1      -1,774     2.3        0          n/
 r21     slice   5fa9f2e   final   3.4        0          5.2        0          0       3,360
 r21     top     5fa9f2e   route   -36.2      -256       -25.2      0          0       n/a
 r22     slice   ff1aa88   final   3.9        0          4.3        0          0       3,344
+r23     slice   f47e1e6   final   3.9        0          4.3        0          0       3,344
+r23     top     4b5a723   final   -29.4      -211       -11.4      0          23      7,427
+r24     slice   89cdc84   final   3.9        0          4.3        0          0       3,344
+r24     top     5b04860   final   -31.5      -65        -7.2       0          0       7,367
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 
 .. toctree::
@@ -91,3 +101,5 @@ r22     slice   ff1aa88   final   3.9        0          4.3        0          0 
    r19_clean_build
    r20_clock_gating
    r21_slice_and_top_trial
+   r23_clean_build
+   r24_clean_build
