@@ -113,7 +113,8 @@ module lse_bist_seq (
         end
     end
 
-    assign bist_req          = (state == STATE_EMPTY) || (state == STATE_RUN);
+    // the port stays closed through the restart, whose reset would clear an event taken there
+    assign bist_req          = (state != STATE_IDLE);
     assign bist_active       = (state != STATE_IDLE);
     assign table_start       = start_table;
     assign bist_run          = run_slices;

@@ -28,8 +28,9 @@ module lse_epoch (
             expired      <= 1'b0;
             overrun_seen <= 1'b0;
         end else begin
+            // a length written below the running count ends the epoch at once
             if (!expired && !stop) begin
-                if (count == epoch_len)
+                if (count >= epoch_len)
                     expired <= 1'b1;
                 else
                     count <= count + 1'b1;

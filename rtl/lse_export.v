@@ -201,7 +201,8 @@ module lse_export (
     // the abort flag, the skid entry and the export register see only the core reset, so that
     // a beat presented before a BIST restart is held until accepted and the abort beat follows it.
     // a beat still in the skid entry at the BIST start was never presented, so it is dropped and
-    // its epoch counts as open until the abort beat ends it
+    // its epoch counts as open until the abort beat ends it. a header that loads during the BIST
+    // belongs to an epoch whose marker was taken before the start, so its export is aborted too
     reg abort_flag;
     reg bist_seen;
 
@@ -214,7 +215,7 @@ module lse_export (
             bist_seen  <= 1'b0;
         end else begin
             bist_seen <= bist_active;
-            if (bist_start && export_open)
+            if ((bist_start && export_open) || (bist_active && header_load))
                 abort_flag <= 1'b1;
             else if (send_abort)
                 abort_flag <= 1'b0;

@@ -484,6 +484,7 @@ module lse_pipe (
     wire   [7:0] stash_valid;
     wire [503:0] stash_entries;
     wire         stash_full;
+    wire         stash_reclaim;
 
     lse_stash u_stash (
         .clk          (clk),
@@ -509,7 +510,8 @@ module lse_pipe (
         .valid        (stash_valid),
         .entries      (stash_entries),
         .count        (stash_count),
-        .full         (stash_full)
+        .full         (stash_full),
+        .reclaim      (stash_reclaim)
     );
 
     // stage D, decision
@@ -558,6 +560,7 @@ module lse_pipe (
         .stash_valid        (stash_valid),
         .stash_entries      (stash_entries),
         .stash_full         (stash_full),
+        .stash_reclaim      (stash_reclaim),
         .wr_enable          (wr_enable),
         .wr_row0            (wr_row0),
         .wr_row1            (wr_row1),

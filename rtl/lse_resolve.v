@@ -28,6 +28,7 @@ module lse_resolve (
     input        [7:0] stash_valid,
     input      [503:0] stash_entries,
     input              stash_full,
+    input              stash_reclaim,
     output reg   [7:0] wr_enable,
     output reg   [6:0] wr_row0,
     output reg   [6:0] wr_row1,
@@ -106,7 +107,7 @@ module lse_resolve (
     wire       found       = table_found | stash_found;
 
     // stash entry that moves into a slot freed by a closing event
-    wire [7:0] bucket_entries = (|first_hit[7:4] ? c_stash_bucket1 : c_stash_bucket0) & stash_valid;
+    wire [7:0] bucket_entries = (|first_hit[7:4] ? c_stash_bucket1 : c_stash_bucket0) & stash_valid & ~c_stash_expired;
     wire [7:0] move           = bucket_entries & (~bucket_entries + 8'd1);
     wire       moving         = |bucket_entries;
 
@@ -204,7 +205,8 @@ module lse_resolve (
     endfunction
 
     wire [4:0] reclaim = is_scrub ? ones(slot_expired) + ones(stash_expired) :
-                         {4'd0, (insert & |(first_free & slot_expired)) | (is_chain & step_found & |(step_place & way_expired))};
+                         {4'd0, (insert & |(first_free & slot_expired)) | (is_chain & step_found & |(step_place & way_expired))
+                                | (stash_insert & stash_reclaim)};
 
     // stash changes, applied at the same edge as the write register
     assign stash_clear = move_back ? move :

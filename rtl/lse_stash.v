@@ -22,15 +22,19 @@ module lse_stash (
     output reg   [7:0] valid,
     output     [503:0] entries,
     output       [3:0] count,
-    output             full
+    output             full,
+    output             reclaim
 );
 
     wire [62:0] entry  [0:7];
     wire [6:0]  index0 [0:7];
     wire [6:0]  index1 [0:7];
 
-    // first free entry
-    wire [7:0] free  = ~valid;
+    // First free entry, invalid or expired at the stamp of the operation in stage C,
+    // which a chain step takes from the event that started the chain. An entry written
+    // at the last edge was looked up before the write, so its expiry flag is stale.
+    reg  [7:0] written;
+    wire [7:0] free  = ~valid | (hit_expired & ~written);
     wire [7:0] place = free & (~free + 8'd1);
 
     wire [7:0] match;
@@ -82,19 +86,22 @@ module lse_stash (
     endgenerate
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             valid <= 8'd0;
-        else
+            written <= 8'd0;
+        end else begin
             valid <= (valid & ~clear) | ({8{insert}} & place);
+            written <= {8{insert}} & place;
+        end
     end
 
     // lookup results, one stage behind the lookup
     integer n;
 
     always @(posedge clk) begin
-        hit_match <= match;
         hit_expired <= expired;
         for (n = 0; n < 8; n = n + 1) begin
+            hit_match[n] <= match[n] & (index0[n] == look_index0);
             in_bucket0[n] <= valid[n] & (index0[n] == look_index0);
             in_bucket1[n] <= valid[n] & (index1[n] == look_index1);
         end
@@ -102,6 +109,7 @@ module lse_stash (
 
     assign count = {3'd0, valid[0]} + {3'd0, valid[1]} + {3'd0, valid[2]} + {3'd0, valid[3]}
                  + {3'd0, valid[4]} + {3'd0, valid[5]} + {3'd0, valid[6]} + {3'd0, valid[7]};
-    assign full  = &valid;
+    assign full    = ~|free;
+    assign reclaim = |(place & valid);
 
 endmodule
