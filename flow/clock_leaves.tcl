@@ -6,8 +6,9 @@
 # u_ring_node.frame_write in run r23, against its limit of 60 ps. Each net whose
 # register clock pins see more than leaf_slew_limit at SS here has its registers
 # split into clusters, each with a leaf buffer at its centroid. The limit leaves
-# room for SS against TT (about 1.35 times) and for the routed wires.
-set leaf_slew_limit 55.0
+# room for the routed wires, which took the worst pin from 52.4 ps at SS here to
+# 61.6 ps at TT in sign-off (run r24).
+set leaf_slew_limit 45.0
 # Registers within this Manhattan distance of a cluster's first register (the one
 # farthest from the driver) join its cluster, in um.
 set leaf_cluster_reach 30.0

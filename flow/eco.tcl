@@ -281,6 +281,10 @@ if {min($setup, $hold, $shift_hold) < 0 || $slews > 0 || $trims > 0} {
     # round and global routing ended congested.
     set eco_hold_margin [expr {$hold_margin / 2}]
     repair_timing -hold -hold_margin $eco_hold_margin
+    if {[info exists port_hold_cells]} {
+        source $flow_dir/port_hold.tcl
+        port_hold_chains {*}$port_hold_cells $eco_hold_margin $port_hold_setup_limit 3
+    }
     mend_hold_at_pins 3.0 4
     speed_up_setup_pins
     shift_constraints

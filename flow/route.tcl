@@ -27,6 +27,10 @@ repair_design_with_test_mode 20
 set route_setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : $setup_margin}]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
+if {[info exists port_hold_cells]} {
+    source $flow_dir/port_hold.tcl
+    port_hold_chains {*}$port_hold_cells $route_hold_margin $port_hold_setup_limit 3
+}
 
 # shift hold, as in the clock tree stage
 shift_constraints

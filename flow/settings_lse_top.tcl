@@ -75,6 +75,10 @@ set route_setup_limit -60.0
 set grt_setup_margin 15.0
 set min_layer M2
 set max_layer M7
+# Hold buffers on input paths within this setup slack, in ps, are taken from RVT to
+# SLVT at global route and in the ECO (port_hold.tcl).
+set port_hold_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+set port_hold_setup_limit 30.0
 
 # placement
 set place_density 0.55
