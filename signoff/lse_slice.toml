@@ -167,10 +167,10 @@ modes = ["func"]
 reason = "the core reset level for the ring side of the node, through a two-flop lse_sync"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_ring.carry_write", "u_ring.hold_address", "u_ring.hold_data", "u_ring.snapshot"]
 modes = ["func"]
-reason = "held across the handshake and only flagged valid: the write is sampled after the request is synchronized, and the snapshot after the acknowledge"
+reason = "held across the handshake: the write is sampled after the request is synchronized, and the snapshot after the acknowledge"
 
 [[crossing]]
 scheme = "static"
