@@ -109,7 +109,8 @@ Clocks and resets
      - 888.889 ps
      - 10 ns tester clock
    * - ``ring_clk``
-     - 4 ns, asynchronous to ``clk``
+     - 4 ns, asynchronous to ``clk``, and may stop between frames
+       (specification, section Clocks, resets and crossings)
      - the same 10 ns tester clock as ``clk``
    * - ``rst_n``
      - low for at least 27 ``clk`` cycles (24 ns) with both clocks running
@@ -369,9 +370,9 @@ BIST through the ring
 
 Memory BIST of all 40 SRAMs is run from the ring, on node 0:
 
-#. Write 1 to ``BIST_CTRL`` (address 0x4). The event port closes, the running
-   export ends with an abort beat, and events offered meanwhile wait at the
-   port.
+#. Write 1 to ``BIST_CTRL`` (address 0x4). The event port closes, an
+   incomplete export ends with an abort beat, and events offered meanwhile
+   wait at the port.
 #. Read ``BIST_CTRL`` until bit 1 (done) is set. Reads answered with status
    011 (busy) are repeated. The test takes about 5,400 ``clk`` cycles after
    the engine has emptied.

@@ -326,8 +326,8 @@ Register map of the top node
 
 Node 0. Every register is 32 bits wide. Writes to read-only or unmapped
 addresses are ignored, and unmapped addresses read 0. A read-write register
-reads back the value written, and the limit given in its row applies where
-the value is used.
+other than ``BIST_CTRL`` reads back the value written, and the limit given in
+its row applies where the value is used.
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +363,10 @@ the value is used.
      - ``BIST_CTRL``
      - RW
      - 0
-     - write bit 0 = 1 starts the BIST, read [0] running, [1] done,
-       [2] pass (no memory failed)
+     - a write with bit 0 set starts the BIST and clears done and pass, and a
+       write with bit 0 clear has no effect. Reads return only [0] running,
+       [1] done and [2] pass (no memory failed), and bits 0 and 1 can both
+       read 1 for a few cycles at the end of a BIST.
    * - 0x5
      - ``BIST_TABLE_FAIL``
      - RO
@@ -420,14 +422,17 @@ the value is used.
      - ``STATUS``
      - RO
      - live
-     - [0] event port ready, [1] drain busy, [2] BIST active, [6:3] live
-       stash occupancy
+     - [0] ``evt_ready`` in the cycle in which the copy was taken, so it is
+       also low in scrub bubbles, marker slots, chains and credit stalls,
+       [1] drain busy, [2] BIST active, [6:3] live stash occupancy, counted
+       as in the header beat
 
 Registers 0x8 to 0xE read the header snapshot, so they equal the header beat
 of the last completed epoch. The BIST results survive the restart that
-follows a BIST, and only a core reset clears them. The configuration also
-survives the restart, while ``EPOCH_NUMBER`` and registers 0x8 to 0xE return
-to 0.
+follows a BIST, and a new start leaves ``BIST_TABLE_FAIL`` and
+``BIST_BANK_FAIL`` at their values until its own results are latched. The
+configuration also survives the restart, while ``EPOCH_NUMBER`` and registers
+0x8 to 0xE return to 0.
 
 Register map of a slice node
 ----------------------------
@@ -453,7 +458,7 @@ Node ``slice_id`` + 1.
      - RW
      - 0
      - [4:0] shift for handshake latencies, [12:8] shift for first-byte
-       latencies
+       latencies, the other bits read 0
    * - 0x2
      - ``SAMPLES``
      - RO
@@ -577,9 +582,10 @@ resource, or states that their order is free.
    * - BIST and traffic
      - The event port closes, and events offered during the BIST wait at the
        port with ``evt_valid`` high. Events already accepted complete, and
-       their samples are counted and written. The running export ends with
-       the abort beat, and no epoch flip happens until the restart. After the
-       restart ``evt_ready`` rises again once the memories are clear.
+       their samples are counted and written. An export that is incomplete
+       at the start (specification, section Export stream) ends with the
+       abort beat, and no epoch flip happens until the restart.
+       ``evt_ready`` stays low until the restart's memory clear has ended.
    * - The export register and a BIST restart
      - A beat presented before the restart stays on the stream until
        accepted. The abort beat follows and stays until accepted, and only

@@ -196,7 +196,14 @@ index is the row. Way 0 is addressed by i0 and way 1 by i1.
 A lookup reads bucket i0 of way 0 and bucket i1 of way 1 from all eight SRAMs
 and searches the stash. An entry matches when it is valid, its kind and tag
 equal those of the event, and it is not expired. A stash entry must also hold
-the event's i0. A slot is free when its entry is invalid or expired.
+the event's i0. When more than one entry matches, the first in the order way 0
+slots 0 to 3, way 1 slots 0 to 3, stash entries 0 to 7 is taken. Raising
+``TIMEOUT`` makes expired entries that have been neither overwritten nor
+scrubbed match again.
+
+A slot is free when its entry is invalid or expired. Every expired entry that
+is overwritten, by an insertion, a chain step or the stash write at the end of
+a chain, counts as a reclaim.
 
 .. list-table:: Table decisions
    :header-rows: 1
@@ -209,8 +216,7 @@ the event's i0. A slot is free when its entry is invalid or expired.
        and the duplicate count increments.
    * - Opening event, miss, a free slot in either bucket
      - The entry is written into the first free slot, way 0 slots 0 to 3 and
-       then way 1 slots 0 to 3. An expired entry that is overwritten counts as
-       a reclaim.
+       then way 1 slots 0 to 3.
    * - Opening event, miss, both buckets full, stash not full
      - Displacement chain, described below.
    * - Opening event, miss, both buckets full, stash full
@@ -234,7 +240,8 @@ carried entry is written into the first one and the chain ends. Otherwise it
 is written into the slot named by the pointer, and the entry found there is
 carried on. The pointer is cleared by reset and advances by one after every
 step. After four steps the entry still carried is written into the first free
-stash entry. Every step counts one displacement.
+stash entry. Every step counts one displacement. Throughout a chain, expiry is
+judged at the timestamp of the event that started it.
 
 The stash holds eight entries, each an entry and its i0. It is searched on
 every lookup, an opening event that hits it is a duplicate, and a closing
@@ -250,16 +257,19 @@ buckets had room again.
 A chain completes before any younger event is resolved. While it runs,
 ``evt_ready`` is low, and the younger events already in the pipeline are
 replayed after it, so the table's results depend only on the order of
-accepted events. The cost of a chain is one table read per step plus the
-replay of the younger events. The table run of the testbench measures it in
-cycles.
+accepted events. With an event offered in every cycle, ``evt_ready`` falls
+seven cycles after the event that starts a chain and stays low for 4 + 5n
+cycles for a chain of n steps, 9 cycles for one step and 24 for four. Fewer
+younger events in the pipeline shorten it by a few cycles.
 
 Expiry and scrubber
 ~~~~~~~~~~~~~~~~~~~
 
 The age of an entry seen by a lookup is the event's timestamp minus the
 entry's timestamp, modulo 2^32 ns. The entry is expired when its age is
-greater than the timeout register (``TIMEOUT``, at most 2^31 ns). An expired
+greater than the timeout register (``TIMEOUT``, at most 2^31 ns). Timestamps
+need not increase, so an entry stamped later than the event, or than ``now``
+for the scrubber, has an age near 2^32 ns and counts as expired. An expired
 entry never matches and is free for an insertion.
 
 A scrubber removes entries that no event looks at. Every ``SCRUB_INTERVAL``
@@ -309,7 +319,9 @@ table run of the testbench measures the full-occupancy rate.
 A sustained flood of alternating opening and closing events yields at most
 0.5 samples per cycle, because only the closing half pairs. The workload run
 therefore opens about 700 flows (68% of the 1,024 entries) and then closes
-them at one event per cycle while a drain runs. It prints
+them at one event per cycle while a drain runs. Every flow that it draws is
+sent, so the chains that its opening events start count in its figures. It
+prints
 ``FIGURE event_rate`` over the whole run (accepted events per cycle from the
 first accept to the last) and ``FIGURE sample_rate`` over the closing burst
 (samples delivered per cycle), and both must reach 0.99.
@@ -468,19 +480,19 @@ Burst absorbed
 Queue depth sets how long a burst to one bank is absorbed, not throughput.
 During a burst of one sample per cycle to distinct rows of one bank, samples
 arrive at one per cycle and leave the queue at one per two cycles, so the
-queue gains one entry every two cycles and fills after about
-2 x ``QUEUE_DEPTH`` cycles. Only then does the FIFO head stall.
-The requirements accept every depth from 4 to 12, and the depth is set within
-that range after the first synthesis of the slice to come nearest 26,000
-cells. At the planned depth of 8 the slice mapped to 20,564 cells, and a
-depth of 12 adds about 3,500, so ``QUEUE_DEPTH`` is 12 (run record r01).
+queue gains one entry every two cycles. At every depth from 4 to 12 a burst of
+exactly 2 x ``QUEUE_DEPTH`` such samples is absorbed without a stall, and the
+next sample stalls the FIFO head. The requirements accept every depth from 4
+to 12, and the depth is set within that range after the first synthesis of the
+slice to come nearest 26,000 cells. At the planned depth of 8 the slice mapped
+to 20,564 cells, and a depth of 12 adds about 3,500, so ``QUEUE_DEPTH`` is 12
+(run record r01).
 
-At a depth of 12 a burst of exactly 24 samples (2 x ``QUEUE_DEPTH``) at one
-per cycle to distinct rows of one bank is absorbed without a stall, and the
-25th sample stalls the FIFO head. After that the bank takes one sample every
-two cycles, so a burst of N such samples with N above 24 stalls the head for
-N - 24 cycles, which ``STALLS`` counts. The banks run of the testbench checks
-the exact figure (``FIGURE queue_burst``).
+At a depth of 12 the burst absorbed is 24 samples, and the 25th stalls the
+FIFO head. After that the bank takes one sample every two cycles, so a burst
+of N such samples with N above 24 stalls the head for N - 24 cycles, which
+``STALLS`` counts. The banks run of the testbench checks the exact figure
+(``FIGURE queue_burst``).
 
 Epochs and export
 -----------------
@@ -488,15 +500,19 @@ Epochs and export
 Epochs
 ~~~~~~
 
-The top's epoch timer counts cycles up to ``EPOCH_LEN`` (values below 2,048
-act as 2,048) and then requests a flip. The flip takes the marker slot at the
-port register. Every event accepted after it carries the new epoch bit, which
-is bit 0 of the live epoch number (``EPOCH_NUMBER``, 0 after reset). The
-marker reaches all four slices in the same cycle, behind each slice's last
-old-epoch sample, and the timer restarts from 0. If the previous epoch's
-export has not yet sent its last data beat, or an abort beat, the flip waits
-and ``OVERRUNS`` increments once for that epoch. At the marker the epoch's
-counts are copied into the header snapshot and cleared.
+The top's epoch timer counts cycles and requests a flip when its count reaches
+or passes ``EPOCH_LEN`` (values below 2,048 act as 2,048), so a length written
+below the running count ends the epoch within a few cycles. A flip that the
+timer has already requested is not withdrawn by a later write of
+``EPOCH_LEN``. The flip takes the marker slot at the port register. Every
+event accepted after it carries the new epoch bit, which is bit 0 of the live
+epoch number (``EPOCH_NUMBER``, 0 after reset). The marker reaches all four
+slices in the same cycle, behind each slice's last old-epoch sample, and the
+timer restarts from 0. If the previous epoch's export has not yet sent its
+last data beat, or an abort beat, the flip waits and ``OVERRUNS`` increments
+once for that epoch. At the marker the epoch's counts are copied into the
+header snapshot and cleared. Without an overrun, markers come
+``EPOCH_LEN`` + 5 cycles apart.
 
 A slice starts its drain when the marker reaches the head of its FIFO and all
 older updates have written back. The draining epoch bit is the inverse of the
@@ -543,7 +559,8 @@ skid entry counts as not yet sent, for the flip and for the drain busy bit.
    * - 247:240
      - overruns, saturating
    * - 251:248
-     - stash occupancy at the marker
+     - stash occupancy at the marker, the valid entries with expired ones
+       included
    * - 254:252
      - 0
    * - 255
@@ -556,9 +573,12 @@ slice come in row order, and slices interleave as their beats complete, in
 round robin starting after the last slice granted. The header of an epoch
 precedes its data beats, and ``exp_tlast`` marks the 1,024th data beat.
 
-A BIST started while an epoch's export is incomplete ends it with an abort
-beat: ``exp_tuser`` = ``11'h400``, ``exp_tlast`` = 1, bit 255 set, bits 31:0
-the number of the interrupted epoch and all other bits 0.
+An epoch's export is incomplete from its marker until its last data beat has
+been presented. A BIST started while an export is incomplete, including one
+whose header has not yet been sent, ends it with an abort beat:
+``exp_tuser`` = ``11'h400``, ``exp_tlast`` = 1, bit 255 set, bits 31:0 the
+number of the interrupted epoch and all other bits 0. An export whose last
+data beat is on the port when the BIST starts is complete and gets none.
 
 Drain time and minimum epoch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -709,7 +729,9 @@ Clocks, resets and crossings
      - 888.889 ps
      - 10 ns
    * - ``ring_clk``
-     - 4 ns, asynchronous to ``clk``
+     - 4 ns, asynchronous to ``clk``. It may stop between frames while
+       ``rst_n`` is high and must run during either reset. The first reads
+       after it starts again may return a copy taken before the stop.
      - 10 ns, the same tester clock as ``clk``
 
 Reset synchronizers
@@ -891,7 +913,7 @@ ring side are gated on ``ring_clk`` with the ring reset.
 The slice has 62 gates, with 3,522 of its 3,736 flops behind them. The top's
 own logic has 91 gates, with 5,914 of its 8,257 flops behind them. Flop counts
 below are from the synthesized netlists. The open share is the fraction of the
-workload's closing-burst cycles (699 ``clk`` cycles, or 156 ``ring_clk``
+workload's closing-burst cycles (708 ``clk`` cycles, or 157 ``ring_clk``
 cycles for gates on that clock) in which a gate is open, measured on the RTL
 and rounded up to the next hundredth. The clock gate bench reads the same
 figures from ``tests/cases/clock_gates.txt`` and fails a run in which a gate is
@@ -910,7 +932,7 @@ open in more than its figure plus 0.02, or a gate is not listed.
      - ``smp_valid``
      - port data
      - 39
-     - 0.26
+     - 0.25
    * - ``u_fifo.g_entry[i].u_gate``, 16
      - port valid, write pointer at i
      - FIFO entry i
@@ -920,17 +942,17 @@ open in more than its figure plus 0.02, or a gate is not listed.
      - FIFO head valid
      - first mapping stage
      - 25
-     - 0.26
+     - 0.25
    * - ``u_map.u_gate_s2``
      - first stage valid
      - bank, row and epoch of the update
      - 18
-     - 0.26
+     - 0.25
    * - ``u_bankN.u_queue.u_gate``, 8
      - update valid or pop
      - queue entries and valid bits
      - 216 each
-     - 0.09
+     - 0.10
    * - ``u_bankN.u_gate_operation``, 8
      - operation issued
      - write-back row, count and half selects
@@ -940,22 +962,22 @@ open in more than its figure plus 0.02, or a gate is not listed.
      - drain write-back
      - drained counter word
      - 32 each
-     - 0.26
+     - 0.25
    * - ``u_bankN.u_sram.u_gate``, 8
      - bank access
      - bank SRAM clock
      - none
-     - 0.59
+     - 0.60
    * - ``u_drain.u_gate_buffer``
      - beat transfer
      - drain buffer
      - 259
-     - 0.26
+     - 0.25
    * - ``u_regs.u_gate_samples``
      - sample counted
      - ``SAMPLES``
      - 32
-     - 0.26
+     - 0.25
    * - ``u_regs.u_gate_stalls``
      - FIFO head stalled
      - ``STALLS``
@@ -965,7 +987,7 @@ open in more than its figure plus 0.02, or a gate is not listed.
      - update coalesced
      - ``COALESCED``
      - 32
-     - 0.01
+     - 0.00
    * - ``u_regs.u_gate_shift``
      - ring write to ``SHIFT``
      - latency shifts
@@ -1035,7 +1057,7 @@ open in more than its figure plus 0.02, or a gate is not listed.
      - sample for slice k
      - sample register of slice k
      - 39 each
-     - 0.26
+     - 0.25
    * - ``u_pipe.u_wayW_slotS.u_read_gate``, 8
      - table lookup
      - table SRAM read clock
@@ -1045,7 +1067,7 @@ open in more than its figure plus 0.02, or a gate is not listed.
      - table write
      - table SRAM write clock
      - none
-     - 0.02 to 0.19
+     - 0.03 to 0.19
    * - ``u_export.g_slice[s].g_word[w].u_gate``, 32
      - drain word w of slice s arriving
      - merger buffer word
@@ -1080,7 +1102,7 @@ open in more than its figure plus 0.02, or a gate is not listed.
      - epoch marker or a displacement
      - ``DISPLACEMENTS``
      - 16
-     - 0.00
+     - 0.01
    * - ``u_stats.u_gate_overruns``
      - epoch marker or an overrun
      - ``OVERRUNS``
@@ -1149,16 +1171,17 @@ clear (up w0). One operation takes one cycle, so a memory of N rows needs
 21N cycles: 2,688 cycles for the table and 5,376 for the banks, which run at
 the same time.
 
-A ring write of 1 to bit 0 of ``BIST_CTRL`` starts the BIST. A start while it
-runs is ignored. The sequence is:
+A ring write of 1 to bit 0 of ``BIST_CTRL`` starts the BIST. A start is
+ignored while ``BIST_CTRL`` bit 0 (running) is set, and one written during the
+restart's memory clear runs a new BIST. The sequence is:
 
 #. The event port closes and the epoch timer stops. Events offered from then
    on wait at the port.
 #. The pipeline, the sample FIFOs and the bank queues empty, and the samples
    already accepted are counted and written.
-#. Any drain is abandoned. If an epoch's export is incomplete, the merger
-   ends it with the abort beat. The BIST does not wait for the sink to take
-   it.
+#. Any drain is abandoned. If an epoch's export is incomplete (section
+   Export stream), the merger ends it with the abort beat. The BIST does not
+   wait for the sink to take it.
 #. The table test starts and the top raises ``bist_run`` to the slices.
 #. When the table test and all four ``bist_done`` are high, the top latches
    the results into ``BIST_TABLE_FAIL``, ``BIST_BANK_FAIL`` and ``BIST_CTRL``

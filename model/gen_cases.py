@@ -210,9 +210,8 @@ def workload(folder):
     flows = []
     while len(flows) < 700:
         flow = case.new_flow()
-        if case.engine.classify(flow.event(True, case.timestamp + 1)) == model.INSERT:
-            case.send(flow, True, step=1)
-            flows.append(flow)
+        case.send(flow, True, step=1)
+        flows.append(flow)
         if len(flows) == 1:
             # the stream is timed against the next epoch boundary, so the closes overlap its drain
             case.records.insert(len(case.records) - 1, model.RECORD_PHASE << 188 | (2048 - 700 + 200) << 8
