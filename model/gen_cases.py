@@ -629,6 +629,200 @@ def export_case(folder):
     return case
 
 
+# Key bits that a flow may change freely: client port, server port and the low 24 bits of the client address.
+# The hash is linear in the key, so flipping a set of them moves the hash by the XOR of their columns.
+STEERED_FIELDS = (("client_port", 25, 16), ("server_port", 9, 16), ("client_ip", 73, 24))
+
+
+def alternate_linear(tag):
+    return (tag ^ (tag >> 7) ^ (tag >> 14) ^ (tag >> 21) ^ ((tag >> 28) & 0x3)) & 0x7F
+
+
+def bucket_pair_bits(value):
+    return value & 0x7F | alternate_linear(value >> 7) << 7
+
+
+def steer(flow, bits_of, target):
+    """Flip free key bits of the flow until bits_of(hash) equals target, by elimination over GF(2)."""
+    basis = {}
+    for field, low, width in STEERED_FIELDS:
+        for bit in range(width):
+            vector = bits_of(model.COLUMNS[low + bit])
+            flips = {(field, bit)}
+            while vector:
+                pivot = vector.bit_length() - 1
+                if pivot not in basis:
+                    basis[pivot] = (vector, flips)
+                    break
+                vector ^= basis[pivot][0]
+                flips = flips ^ basis[pivot][1]
+    index0, tag, _ = flow.identity()
+    wanted = bits_of(index0 | tag << 7) ^ target
+    flips = set()
+    while wanted:
+        pivot = wanted.bit_length() - 1
+        if pivot not in basis:
+            return False
+        wanted ^= basis[pivot][0]
+        flips ^= basis[pivot][1]
+    for field, bit in flips:
+        setattr(flow, field, getattr(flow, field) ^ 1 << bit)
+    return True
+
+
+def flow_in_buckets(case, index0, index1, kind=0):
+    """A new flow whose buckets are index0 in way 0 and index1 in way 1."""
+    while True:
+        flow = case.new_flow(kind=kind)
+        case.identities.discard((flow.identity()[1], kind))
+        if steer(flow, bucket_pair_bits, index0 | (index0 ^ index1) << 7):
+            found0, tag, found1 = flow.identity()
+            if (found0, found1) == (index0, index1) and (tag, kind) not in case.identities:
+                case.identities.add((tag, kind))
+                case.owners[(kind, tag, index0)] = flow
+                return flow
+
+
+def flow_with_tag(case, flow, index0):
+    """A different flow with the tag and kind of the given one and another i0."""
+    _, tag, _ = flow.identity()
+    while True:
+        other = case.new_flow(kind=flow.kind)
+        case.identities.discard((other.identity()[1], flow.kind))
+        if steer(other, lambda value: value, index0 | tag << 7):
+            assert other.identity()[:2] == (index0, tag)
+            case.owners[(flow.kind, tag, index0)] = other
+            return other
+
+
+def full_pair(case, timeout):
+    """Two buckets X and Y, filled by flows of (X, Y) that four-step chains also carry into all eight stash
+    entries. Returns X, Y and the flows in the order they opened."""
+    case.config(0, EPOCH_LEN_ADDRESS, 4096)
+    case.config(0, TIMEOUT_ADDRESS, timeout)
+    index0 = case.rng.randrange(model.ROWS)
+    index1 = index0 ^ case.rng.randrange(1, model.ROWS)
+    flows = []
+    for number in range(2 * model.SLOTS + model.STASH_SIZE):
+        flow = flow_in_buckets(case, index0, index1)
+        result = case.send(flow, True)
+        assert result.outcome == model.INSERT
+        assert result.displacements == (0 if number < 2 * model.SLOTS else model.MAX_STEPS)
+        flows.append(flow)
+    assert case.engine.stash_count() == model.STASH_SIZE
+    return index0, index1, flows
+
+
+def refill_expired(case, index0, index1, timeout):
+    """Let every entry of the pair expire, then open eight fresh flows of (X, Y) in their slots."""
+    case.timestamp += timeout + 1000
+    fresh = []
+    for _ in range(2 * model.SLOTS):
+        flow = flow_in_buckets(case, index0, index1)
+        result = case.send(flow, True)
+        assert result.outcome == model.INSERT and result.reclaims == 1 and result.displacements == 0
+        fresh.append(flow)
+    return fresh
+
+
+def stash_expiry_case(folder):
+    case = Case("stash_expiry", 181)
+    case.segment()
+    timeout = 20_000
+    index0, index1, _ = full_pair(case, timeout)
+
+    # the eight chains resolve one after another, about 25 cycles each, after their events were taken
+    case.gap(300)
+    case.phase(PHASE_STASH, model.STASH_SIZE)
+    fresh = refill_expired(case, index0, index1, timeout)
+
+    # Live buckets and a stash of expired entries: the chain ends over stash entry 0 and reclaims it.
+    last = flow_in_buckets(case, index0, index1)
+    result = case.send(last, True)
+    assert result.outcome == model.INSERT and result.displacements == model.MAX_STEPS and result.reclaims == 1
+    case.phase(PHASE_STASH, model.STASH_SIZE)
+    for flow in fresh + [last]:
+        case.send(flow, False, step=case.rng.randrange(20, 400))
+    assert all(case.engine.expired(entry, case.timestamp & model.MASK32) for entry in case.engine.stash[1:])
+    case.end()
+    return case
+
+
+def stash_moveback_case(folder):
+    case = Case("stash_moveback", 191)
+    case.segment()
+    timeout = 20_000
+    index0, index1, _ = full_pair(case, timeout)
+    fresh = refill_expired(case, index0, index1, timeout)
+
+    # A close frees a slot of bucket X while the stash holds only expired entries of X, so the slot stays free.
+    victim = case.flow_of(case.engine.table[0][index0][case.rng.randrange(model.SLOTS)])
+    assert case.send(victim, False).outcome == model.SAMPLE
+    assert case.engine.stash_count() == model.STASH_SIZE
+    case.phase(PHASE_STASH, model.STASH_SIZE)
+    while True:
+        other = case.rng.randrange(model.ROWS)
+        if other not in (index0, index1):
+            break
+    newcomer = flow_in_buckets(case, index0, other)
+    result = case.send(newcomer, True)
+    assert result.outcome == model.INSERT and result.reclaims == 0
+    case.phase(PHASE_STASH, model.STASH_SIZE)
+    for flow in [newcomer] + [flow for flow in fresh if flow is not victim]:
+        case.send(flow, False, step=case.rng.randrange(20, 400))
+    case.end()
+    return case
+
+
+def stash_index_case(folder):
+    case = Case("stash_index", 201)
+    case.segment()
+    case.config(0, EPOCH_LEN_ADDRESS, 4096)
+    index0 = case.rng.randrange(model.ROWS)
+    index1 = index0 ^ case.rng.randrange(1, model.ROWS)
+
+    def stashed_flow():
+        before = [entry for entry in case.engine.stash if entry is not None]
+        flow = flow_in_buckets(case, index0, index1)
+        result = case.send(flow, True)
+        assert result.outcome == model.INSERT
+        added = [entry for entry in case.engine.stash if entry is not None and entry not in before]
+        assert len(added) == 1
+        return case.flow_of(added[0])
+
+    def elsewhere(flow):
+        while True:
+            other = case.rng.randrange(model.ROWS)
+            twin = flow_with_tag(case, flow, other)
+            if not {other, twin.identity()[2]} & {index0, index1}:
+                return twin
+
+    # nine flows of (X, Y) put one of them into the stash
+    for _ in range(2 * model.SLOTS):
+        assert case.send(flow_in_buckets(case, index0, index1), True).outcome == model.INSERT
+    stashed = stashed_flow()
+
+    # the close of a flow with the stashed tag and kind but another i0 is unmatched
+    twin = elsewhere(stashed)
+    assert case.send(twin, False).outcome == model.UNMATCHED
+    case.gap(5000)
+    assert case.send(stashed, False, step=700).outcome == model.SAMPLE
+    case.phase(PHASE_STASH, 0)
+
+    # the open of such a flow is inserted, and each close then pairs with its own entry
+    stashed = stashed_flow()
+    twin = elsewhere(stashed)
+    result = case.send(twin, True, step=50)
+    assert result.outcome == model.INSERT and result.displacements == 0
+    case.phase(PHASE_STASH, 1)
+    case.gap(5000)
+    assert case.send(twin, False, step=3000).outcome == model.SAMPLE
+    assert case.send(stashed, False, step=40).outcome == model.SAMPLE
+    case.phase(PHASE_STASH, 0)
+    case.end()
+    return case
+
+
 def segments_case(name, seed, sizes, epoch_len=2048):
     case = Case(name, seed)
     for size in sizes:
@@ -637,6 +831,38 @@ def segments_case(name, seed, sizes, epoch_len=2048):
         case.config(0, TIMEOUT_ADDRESS, 0x2000_0000)
         case.config(2, SLICE_SHIFT_ADDRESS, 0x0102)
         random_traffic(case, size, 400)
+    case.end()
+    return case
+
+
+# The BIST and epoch runs of tb/lse_bist_epoch_tb.sv time their ring writes against the port, so the vectors
+# give only the traffic and the quiet periods around them.
+def epoch_lowered_case(folder):
+    case = Case("epoch_lowered", 151)
+    case.segment()
+    case.config(0, EPOCH_LEN_ADDRESS, 2048)
+    case.phase(PHASE_ALIGN, 100)
+    random_traffic(case, 5200, 300)
+    case.end()
+    return case
+
+
+def bist_wait_case(folder):
+    case = Case("bist_wait", 161)
+    case.segment()
+    case.gap(1000)
+    flow = case.new_flow()
+    assert case.send(flow, True).outcome == model.INSERT
+    assert case.send(flow, False, case.timestamp + 300).outcome == model.SAMPLE
+    case.config(0, EPOCH_LEN_ADDRESS, 2048)
+    case.end()
+    return case
+
+
+def bist_marker_case(folder):
+    case = Case("bist_marker", 171)
+    case.segment()
+    case.gap(150_000)
     case.end()
     return case
 
@@ -747,8 +973,14 @@ CASES = {
     "bist": lambda folder: segments_case("bist", 91, (2400, 2400, 800)),
     "carry": carry_case,
     "saturate": saturate_case,
+    "stash_expiry": stash_expiry_case,
+    "stash_moveback": stash_moveback_case,
+    "stash_index": stash_index_case,
     "slice_drain_start": slice_drain_start,
     "slice_drain_wait": slice_drain_wait,
+    "epoch_lowered": epoch_lowered_case,
+    "bist_wait": bist_wait_case,
+    "bist_marker": bist_marker_case,
 }
 
 

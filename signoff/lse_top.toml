@@ -63,6 +63,21 @@ files = ["tb/lse_tb.sv", "tb/lse_register_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bist_fault +expect_fail=none"]
 
+# Stash rules on the model's vectors: expired stash entries are free, no move-back of an expired entry, and a
+# stash match needs the event's i0. lse_tb runs each case as its table run.
+[[extra_bench]]
+top = "lse_stash_tb"
+files = ["tb/lse_tb.sv", "tb/lse_stash_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stash_expiry", "+test=stash_moveback", "+test=stash_index"]
+
+# Epoch timer and BIST restart rules, timed against evt_ready, with the bench's export checks around them
+[[extra_bench]]
+top = "lse_bist_epoch_tb"
+files = ["tb/lse_tb.sv", "tb/lse_bist_epoch_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=epoch_lowered", "+test=bist_wait", "+test=bist_marker"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "lse_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
