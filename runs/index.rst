@@ -39,7 +39,9 @@ started at f47e1e6 and went on from the top's ECO stage at 4b5a723. Run r24
 built the slice at 89cdc84, the top's tree at 84e1b66, and went on from the
 routed top at 5b04860. Their rows are sign-off's figures, with the commit of
 the last restart. Run r23's top has no layout picture, since its build folder
-was lost with its machine.
+was lost with its machine. Run r25 is ``make signoff`` from an empty build folder on the
+mended RTL. Its slice row is sign-off's on the tree of b031f04, and its top row
+the global-route stage's after repair, where the run stopped.
 
 The RTL was frozen at commit 288d3d8, with the slice's die at 196.938 x
 91.530 um (core 194.778 x 89.370 um) and the top's at 403.000 x 270.000 um
@@ -79,6 +81,8 @@ r23     slice   f47e1e6   final   3.9        0          4.3        0          0 
 r23     top     4b5a723   final   -29.4      -211       -11.4      0          23      7,427
 r24     slice   89cdc84   final   3.9        0          4.3        0          0       3,344
 r24     top     5b04860   final   -31.5      -65        -7.2       0          0       7,367
+r25     slice   b031f04   final   3.9        0          4.3        0          0       3,344
+r25     top     1c3afc3   groute  -66.7      -1,231     7.0        0          n/a     n/a
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 
 .. toctree::
@@ -103,3 +107,4 @@ r24     top     5b04860   final   -31.5      -65        -7.2       0          0 
    r21_slice_and_top_trial
    r23_clean_build
    r24_clean_build
+   r25_clean_build
