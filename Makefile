@@ -144,13 +144,13 @@ $(TOP)/cts.inputs: $(TOP)/3_place.odb $(SLICE)/lse_slice.lef $(wildcard $(SLICE)
 $(TOP)/4_cts.odb: $(TOP)/cts.inputs
 	$(call run_openroad,lse_top,flow/cts.tcl)
 
-$(TOP)/route.inputs: $(TOP)/4_cts.odb flow/route.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/route.inputs: $(TOP)/4_cts.odb flow/route.tcl flow/port_hold.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(inputs)
 $(TOP)/5_route.odb: $(TOP)/route.inputs
 	$(call run_openroad,lse_top,flow/route.tcl)
 
 # the last misses are repaired on the routed database
-$(TOP)/eco.inputs: $(TOP)/5_route.odb $(SLICE)/6_final.v $(SLICE)/6_final.spef.sha1 flow/eco.tcl flow/vt_swap.tcl flow/trim_feeds.tcl flow/vt_apply.tcl flow/port_shift.tcl flow/flat_means.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/eco.inputs: $(TOP)/5_route.odb $(SLICE)/6_final.v $(SLICE)/6_final.spef.sha1 flow/eco.tcl flow/port_hold.tcl flow/vt_swap.tcl flow/trim_feeds.tcl flow/vt_apply.tcl flow/port_shift.tcl flow/flat_means.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(inputs)
 $(TOP)/6_final.odb: $(TOP)/eco.inputs
 	$(call run_openroad,lse_top,flow/eco.tcl)
