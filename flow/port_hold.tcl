@@ -9,7 +9,7 @@
 proc port_hold_chains {slow_cell fast_cell hold_margin setup_limit rounds} {
     set total 0
     for {set round 0} {$round < $rounds} {incr round} {
-        set buffers {}
+        set names {}
         foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
                 -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_limit] {
             foreach point [get_property $path points] {
@@ -17,15 +17,16 @@ proc port_hold_chains {slow_cell fast_cell hold_margin setup_limit rounds} {
                 if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
                 set inst [sta::sta_to_db_inst [$pin instance]]
                 if {[[$inst getMaster] getName] eq $slow_cell && [string match hold* [$inst getName]]} {
-                    dict set buffers [$inst getName] $inst
+                    lappend names [$inst getName]
                 }
             }
         }
-        if {![dict size $buffers]} break
-        foreach name [dict keys $buffers] {
+        set names [lsort -unique $names]
+        if {![llength $names]} break
+        foreach name $names {
             replace_cell $name $fast_cell
         }
-        incr total [dict size $buffers]
+        incr total [llength $names]
         repair_timing -hold -hold_margin $hold_margin
     }
     puts [format "port hold: %d hold buffers on input paths swapped to %s, setup %.1f ps, hold %.1f ps" \
