@@ -379,27 +379,45 @@ module lse_pipe (
     wire  [7:0] r_hits   = {wr_enable[7:4] & {4{wr_row1 == r_index1}}, wr_enable[3:0] & {4{wr_row0 == r_index0}}};
 
     // compare
+    // The word in the write register is compared once, beside the registered words,
+    // and the write-row hits then select compare results rather than words, so that
+    // the row comparison and the time comparison run side by side.
     reg  [63:0] slot_word [0:7];
-    wire  [7:0] slot_match;
-    wire  [7:0] slot_expired;
+    wire  [7:0] word_match;
+    wire  [7:0] word_expired;
+    wire        written_match;
+    wire        written_expired;
+    wire  [7:0] slot_match   = (r_hits & {8{written_match}}) | (~r_hits & word_match);
+    wire  [7:0] slot_expired = (r_hits & {8{written_expired}}) | (~r_hits & word_expired);
 
     always @(*) begin
         for (slot = 0; slot < 8; slot = slot + 1)
             slot_word[slot] = r_hits[slot] ? wr_word : r_word[slot];
     end
 
+    lse_match u_written (
+        .entry  (wr_word),
+        .kind   (r_kind),
+        .tag    (r_tag),
+        .stamp  (r_stamp),
+        .limit  (r_limit),
+        .wrapped(r_wrapped),
+        .match  (written_match),
+        .expired(written_expired)
+    );
+
     genvar m;
     generate
         for (m = 0; m < 8; m = m + 1) begin : g_slot
             lse_match u_match (
-                .entry  (slot_word[m]),
+                .entry  (r_word[m]),
                 .kind   (r_kind),
                 .tag    (r_tag),
                 .stamp  (r_stamp),
                 .limit  (r_limit),
                 .wrapped(r_wrapped),
-                .match  (slot_match[m]),
-                .expired(slot_expired[m])
+                .match  (word_match[m]),
+                .expired(word_expired[m])
             );
         end
     endgenerate
