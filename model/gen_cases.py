@@ -867,6 +867,44 @@ def bist_marker_case(folder):
     return case
 
 
+# tb/lse_reset_tb.sv takes a core reset in every gap of these vectors, while the queue of bank 0 of slice 0
+# still holds the end of the burst before it. Both bursts fall in even epochs, so a queued row that outlived
+# the reset would land in the half that the first export after the reset carries.
+def reset_queue_case(folder):
+    case = Case("reset_queue", 181)
+    case.segment()
+    rows = [(service, 8 * high + (service & 7)) for high in range(3, 8) for service in range(16)]
+    case.rng.shuffle(rows)
+
+    def pairs(selection):
+        flows = [case.new_flow(service, 0) for service, _ in selection]
+        closes = [case.timestamp + (1 << 17) + index for index in range(len(flows))]
+        opens = sorted((closes[index] - latency_for_bucket(bucket), index)
+                       for index, (_, bucket) in enumerate(selection))
+        for stamp, index in opens:
+            case.send(flows[index], True, stamp)
+        for index, flow in enumerate(flows):
+            result = case.send(flow, False, closes[index])
+            assert result.outcome == model.SAMPLE and result.bucket == selection[index][1]
+            assert model.bank_of(flow.service, result.bucket) == 0
+
+    for index in range(2):
+        burst = rows[2 * QUEUE_DEPTH * index:2 * QUEUE_DEPTH * (index + 1)]
+        if index:
+            # after the export of epoch 1, in epoch 2
+            case.phase(PHASE_ALIGN, 0)
+            case.phase(PHASE_ALIGN, 1500)
+        pairs(burst)
+        case.gap(100)
+        case.engine.reset()
+        case.config(0, EPOCH_LEN_ADDRESS, 2048)
+
+        # eight rows from the end of the burst, once each
+        pairs(burst[-8:])
+    case.end()
+    return case
+
+
 # Records of the slice bench, 96 bits each: {type[3:0], 47'd0, bucket[5:0], smp_data[38:0]} for a sample or
 # marker, the cycles for a gap, {code[7:0]} and the argument above it for a phase.
 SLICE_SAMPLE, SLICE_GAP, SLICE_PHASE, SLICE_END = 0, 1, 4, 15
@@ -981,6 +1019,7 @@ CASES = {
     "epoch_lowered": epoch_lowered_case,
     "bist_wait": bist_wait_case,
     "bist_marker": bist_marker_case,
+    "reset_queue": reset_queue_case,
 }
 
 

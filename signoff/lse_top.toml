@@ -78,6 +78,13 @@ files = ["tb/lse_tb.sv", "tb/lse_bist_epoch_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=epoch_lowered", "+test=bist_wait", "+test=bist_marker"]
 
+# Core resets taken while a bank queue of slice 0 still holds a burst, with the export after each reset checked
+[[extra_bench]]
+top = "lse_reset_tb"
+files = ["tb/lse_tb.sv", "tb/lse_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_queue"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "lse_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
