@@ -41,7 +41,10 @@ routed top at 5b04860. Their rows are sign-off's figures, with the commit of
 the last restart. Run r23's top has no layout picture, since its build folder
 was lost with its machine. Run r25 is ``make signoff`` from an empty build folder on the
 mended RTL. Its slice row is sign-off's on the tree of b031f04, and its top row
-the global-route stage's after repair, where the run stopped.
+the global-route stage's after repair, where the run stopped. Run r26 goes on
+in run r25's build folder. Its slice row is sign-off's at 4f890fb, and its top
+row sign-off's on the tree of 9c17416, for a layout built at 4f890fb; the TNS is
+sign-off's sum over the 66 failing endpoints.
 
 The RTL was frozen at commit 288d3d8, with the slice's die at 196.938 x
 91.530 um (core 194.778 x 89.370 um) and the top's at 403.000 x 270.000 um
@@ -83,6 +86,8 @@ r24     slice   89cdc84   final   3.9        0          4.3        0          0 
 r24     top     5b04860   final   -31.5      -65        -7.2       0          0       7,367
 r25     slice   b031f04   final   3.9        0          4.3        0          0       3,344
 r25     top     1c3afc3   groute  -66.7      -1,231     7.0        0          n/a     n/a
+r26     slice   4f890fb   final   3.9        0          4.3        0          0       3,344
+r26     top     9c17416   final   -100.6     -1,700     3.1        0          0       7,303
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 
 .. toctree::
@@ -108,3 +113,4 @@ r25     top     1c3afc3   groute  -66.7      -1,231     7.0        0          n/
    r23_clean_build
    r24_clean_build
    r25_clean_build
+   r26_top_route
