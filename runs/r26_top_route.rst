@@ -83,6 +83,32 @@ buffers, and the extraction after every signal wire was routed again read
    flat_timing: FAIL func SS all setup -115.0 ps from evt_data[115] to u_pipe.u_ingress.port_key[115]$_DFF_P_
    flat_timing: func FF passed in 84 s
 
+``make power-units`` on this sign-off (``scripts/power_units.py``):
+
+===================  =======  ======
+Group                Cells    mW
+===================  =======  ======
+clock tree           1,832    5.10
+clock gates          91       0.20
+flops and latches    8,266    5.68
+combinational logic  40,043   6.01
+SRAM macros          8        27.24
+hardened blocks      4        71.39
+leakage, all cells   184,653  1.13
+total                         116.75
+===================  =======  ======
+
+Own checks
+----------
+
+``make signoff`` then ran every own check and its bad input. Only flat timing
+failed, on the port path above. Scan shift (4 chains in the slice, 20 at the
+top), reset X, the SLVT share (slice 17.07%, top 9.59%), utilization (52.97%,
+channels 8.982 um), IR drop per placement (worst 1.850% at ``u_slice0`` VSS
+against 3.0%), the bumps, the gate-level BIST fault runs, the gate bench
+(339 gates over 708 cycles) and power by unit passed, and each check failed
+on its bad input.
+
 Slice
 -----
 
@@ -125,6 +151,5 @@ Not done
 
 The top fails sign-off on setup at the event port, so neither level is signed
 off as one build and the record and release runs of release 1.1 wait. The
-own checks other than flat timing ran after sign-off and are listed in the
-README's status. The next layout needs the input paths' hold repair held to
+next layout needs the input paths' hold repair held to
 what extraction shows, or the port budgets revisited, before the ECO.
