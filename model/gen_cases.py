@@ -434,35 +434,43 @@ def neighbour_order(rows, length, slice_index, rng):
     return [row if row is not None else next(spare) for row in order]
 
 
+# (service, bucket) pairs whose samples all go to one bank of one slice
+def bank_rows(slice_index, bank):
+    return [(16 * slice_index + service, 8 * high + (bank ^ (service & 7))) for high in range(3, 8)
+            for service in range(16)]
+
+
+# One flow for each pair, opened so that every close, one a cycle from the given lead on, gives the pair's
+# bucket. The last `others` pairs may fall in other banks.
+def bank_burst(case, pairs, bank, lead, begin=None, end=None, argument=0, others=0):
+    flows = [case.new_flow(service, 0) for service, _ in pairs]
+    base = case.timestamp + (1 << 17)
+    closes = [base + lead + index for index in range(len(flows))]
+    opens = sorted(((closes[index] - latency_for_bucket(bucket), index)
+                    for index, (_, bucket) in enumerate(pairs)))
+    for stamp, index in opens:
+        case.send(flows[index], True, stamp)
+    if begin is not None:
+        case.phase(begin, argument)
+    for index, flow in enumerate(flows):
+        result = case.send(flow, False, closes[index])
+        assert result.outcome == model.SAMPLE and result.bucket == pairs[index][1]
+        assert index >= len(pairs) - others or model.bank_of(flow.service, result.bucket) == bank
+    if end is not None:
+        case.phase(end, argument)
+
+
 def banks_case(folder):
     case = Case("banks", 41)
     case.segment()
     case.config(0, EPOCH_LEN_ADDRESS, 36864)
-
-    def bank_rows(slice_index, bank):
-        return [(16 * slice_index + service, 8 * high + (bank ^ (service & 7))) for high in range(3, 8)
-                for service in range(16)]
 
     bank = 3
     rows = bank_rows(0, bank)
     case.rng.shuffle(rows)
 
     def burst(pairs, bank, begin=None, end=None, argument=0, others=0):
-        flows = [case.new_flow(service, 0) for service, _ in pairs]
-        base = case.timestamp + (1 << 17)
-        closes = [base + 200 + index for index in range(len(flows))]
-        opens = sorted(((closes[index] - latency_for_bucket(bucket), index)
-                        for index, (_, bucket) in enumerate(pairs)))
-        for stamp, index in opens:
-            case.send(flows[index], True, stamp)
-        if begin is not None:
-            case.phase(begin, argument)
-        for index, flow in enumerate(flows):
-            result = case.send(flow, False, closes[index])
-            assert result.outcome == model.SAMPLE and result.bucket == pairs[index][1]
-            assert index >= len(pairs) - others or model.bank_of(flow.service, result.bucket) == bank
-        if end is not None:
-            case.phase(end, argument)
+        bank_burst(case, pairs, bank, 200, begin, end, argument, others)
 
     # distinct rows of one bank
     for length in list(range(2 * QUEUE_DEPTH - 4, 2 * QUEUE_DEPTH + 5)) + [6 * QUEUE_DEPTH]:
@@ -873,20 +881,8 @@ def bist_marker_case(folder):
 def reset_queue_case(folder):
     case = Case("reset_queue", 181)
     case.segment()
-    rows = [(service, 8 * high + (service & 7)) for high in range(3, 8) for service in range(16)]
+    rows = bank_rows(0, 0)
     case.rng.shuffle(rows)
-
-    def pairs(selection):
-        flows = [case.new_flow(service, 0) for service, _ in selection]
-        closes = [case.timestamp + (1 << 17) + index for index in range(len(flows))]
-        opens = sorted((closes[index] - latency_for_bucket(bucket), index)
-                       for index, (_, bucket) in enumerate(selection))
-        for stamp, index in opens:
-            case.send(flows[index], True, stamp)
-        for index, flow in enumerate(flows):
-            result = case.send(flow, False, closes[index])
-            assert result.outcome == model.SAMPLE and result.bucket == selection[index][1]
-            assert model.bank_of(flow.service, result.bucket) == 0
 
     for index in range(2):
         burst = rows[2 * QUEUE_DEPTH * index:2 * QUEUE_DEPTH * (index + 1)]
@@ -894,13 +890,13 @@ def reset_queue_case(folder):
             # after the export of epoch 1, in epoch 2
             case.phase(PHASE_ALIGN, 0)
             case.phase(PHASE_ALIGN, 1500)
-        pairs(burst)
+        bank_burst(case, burst, 0, 0)
         case.gap(100)
         case.engine.reset()
         case.config(0, EPOCH_LEN_ADDRESS, 2048)
 
         # eight rows from the end of the burst, once each
-        pairs(burst[-8:])
+        bank_burst(case, burst[-8:], 0, 0)
     case.end()
     return case
 

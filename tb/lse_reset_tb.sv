@@ -8,7 +8,6 @@ module lse_reset_tb;
 
     lse_tb bench ();
 
-    localparam logic [3:0] RECORD_GAP = 4'd1;
     localparam int RESET_LENGTH = 27;
 
     // The bank alternates read and write-back cycles while its queue drains, so successive resets fall one
@@ -29,8 +28,8 @@ module lse_reset_tb;
             bench.fail($sformatf("unknown test %s", test_name));
             bench.finish_bench();
         end
-        for (int index = 0; index < bench.MAX_RECORDS && bench.records[index][191:188] != 4'd15; index++)
-            if (bench.records[index][191:188] == RECORD_GAP)
+        for (int index = 0; index < bench.MAX_RECORDS && bench.records[index][191:188] != bench.RECORD_END; index++)
+            if (bench.records[index][191:188] == bench.RECORD_GAP)
                 gaps++;
         if (gaps == 0)
             bench.fail($sformatf("tests/cases/%s.hex has no gap for a core reset", test_name));
@@ -44,7 +43,7 @@ module lse_reset_tb;
         while (resets < gaps) begin
             @(posedge bench.clk);
             if (bench.driver_running && bench.record_index != taken
-                && bench.records[bench.record_index][191:188] == RECORD_GAP) begin
+                && bench.records[bench.record_index][191:188] == bench.RECORD_GAP) begin
                 taken = bench.record_index;
                 length = int'(bench.records[taken][31:0]);
                 if (RESET_DELAY + resets + RESET_LENGTH + 4 > length)
