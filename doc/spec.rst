@@ -512,7 +512,9 @@ timer restarts from 0. If the previous epoch's export has not yet sent its
 last data beat, or an abort beat, the flip waits and ``OVERRUNS`` increments
 once for that epoch. At the marker the epoch's counts are copied into the
 header snapshot and cleared. Without an overrun, markers come
-``EPOCH_LEN`` + 5 cycles apart.
+``EPOCH_LEN`` + 5 cycles apart; a displacement chain or a lack of credits
+that holds the port when the flip is due delays the marker to the first free
+slot, from which the next epoch is counted.
 
 A slice starts its drain when the marker reaches the head of its FIFO and all
 older updates have written back. The draining epoch bit is the inverse of the
