@@ -152,8 +152,16 @@ $(TOP)/5_route.odb: $(TOP)/route.inputs
 # the last misses are repaired on the routed database
 $(TOP)/eco.inputs: $(TOP)/5_route.odb $(SLICE)/6_final.v $(SLICE)/6_final.spef.sha1 flow/eco.tcl flow/port_hold.tcl flow/vt_swap.tcl flow/trim_feeds.tcl flow/vt_apply.tcl flow/port_shift.tcl flow/flat_means.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(inputs)
-$(TOP)/6_final.odb: $(TOP)/eco.inputs
+$(TOP)/6_eco.odb: $(TOP)/eco.inputs
 	$(call run_openroad,lse_top,flow/eco.tcl)
+	$(call run_openroad,lse_top,flow/vt_apply.tcl)
+	for file in odb def v spef swaps timing.txt; do mv $(@D)/6_final.$$file $(@D)/6_eco.$$file; done
+
+# surplus hold buffers off the paths that still miss setup, on the extracted wires
+$(TOP)/trim.inputs: $(TOP)/6_eco.odb flow/trim.tcl flow/vt_swap.tcl flow/vt_apply.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) FORCE
+	$(inputs)
+$(TOP)/6_final.odb: $(TOP)/trim.inputs
+	$(call run_openroad,lse_top,flow/trim.tcl)
 	$(call run_openroad,lse_top,flow/vt_apply.tcl)
 
 $(TOP)/gds.inputs: $(TOP)/6_final.odb $(SLICE)/6_final.gds flow/gds.tcl flow/def_ends.py flow/platform.tcl $(TOP_SETTINGS) FORCE
