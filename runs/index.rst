@@ -44,7 +44,11 @@ mended RTL. Its slice row is sign-off's on the tree of b031f04, and its top row
 the global-route stage's after repair, where the run stopped. Run r26 goes on
 in run r25's build folder. Its slice row is sign-off's at 4f890fb, and its top
 row sign-off's on the tree of 9c17416, for a layout built at 4f890fb; the TNS is
-sign-off's sum over the 66 failing endpoints.
+sign-off's sum over the 66 failing endpoints. Run r27 goes on in the same
+build folder: the top's trim stage builds a new final database from run r26's
+ECO output, and ``make signoff`` then ran at 0c8847e. Its rows are sign-off's
+figures on that build, the slice's layout being run r25's, and the record
+runs on it wrote ``runs/signoff.csv``.
 
 The RTL was frozen at commit 288d3d8, with the slice's die at 196.938 x
 91.530 um (core 194.778 x 89.370 um) and the top's at 403.000 x 270.000 um
@@ -88,6 +92,8 @@ r25     slice   b031f04   final   3.9        0          4.3        0          0 
 r25     top     1c3afc3   groute  -66.7      -1,231     7.0        0          n/a     n/a
 r26     slice   4f890fb   final   3.9        0          4.3        0          0       3,344
 r26     top     9c17416   final   -100.6     -1,700     3.1        0          0       7,303
+r27     slice   0c8847e   final   3.9        0          4.3        0          0       3,344
+r27     top     0c8847e   final   2.0        0          2.3        0          0       7,291
 ======= ======= ========= ======= ========== ========== ========== ========== ======= ============
 
 .. toctree::
@@ -114,3 +120,4 @@ r26     top     9c17416   final   -100.6     -1,700     3.1        0          0 
    r24_clean_build
    r25_clean_build
    r26_top_route
+   r27_top_trim
